@@ -1,0 +1,157 @@
+Design review
+=============
+
+Each row below is a fault shown by working a concrete case through the design before its RTL was written. The DR rows
+come from the review of the design and the SR rows from a second reading of it. Every fix is part of the
+specification. A row stays open until the test or run that covers it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A packet holds a context for about 86 cycles, 40 of them issuing, and the contexts share one issue slot. Four
+       contexts give 24.6 cycles a packet, or 3.07 cycles a header against the goal of 3.0.
+     - serious
+     - Five contexts are expected. The count within 3 to 5 nearest 26,000 cells among those that meet the goal is
+       built.
+     - Sizing run (cells and header_interval_cycles at 3, 4 and 5 contexts), workload run
+     - open
+   * - DR-2
+     - In one engine slot 11 waits 20 cycles on its lookup and slot 10 waits 40, so slot 11 ends first. The collector
+       receives header 11's result for header 10, and freeing slot 11 early lets a new header overwrite slot 10.
+     - serious
+     - An engine stages only its oldest slot's result, once that packet has ended, and frees slots in order.
+     - ordering run
+     - open
+   * - DR-3
+     - The collector learned of a result only by selecting the engine, and the select, bank read and return took three
+       to four cycles, so results could not leave every three cycles.
+     - serious
+     - Each engine stages its oldest result and signals res_ready. The collector selects only engines with a result,
+       the data returns two cycles after a one-cycle select, and selects can go out every cycle.
+     - workload run, backpressure run
+     - open
+   * - DR-4
+     - The lookup port held one request. Context 1 issues a lookup two cycles after context 0 while the port is busy,
+       and since X cannot stall it waits with no request sent, never wakes, and blocks in-order collection.
+     - serious
+     - A request-pending bit for each context. The port picks a pending context and reads the key from that context's
+       own key register.
+     - protocols run (two contexts of one engine look up in consecutive issue slots)
+     - open
+   * - DR-5
+     - A level request crossing registered pins stays high for two cycles after its grant, so a lone requesting engine
+       is granted twice and the table sees one tag twice. Both ports picking one engine, or a level res_sel, do the
+       same.
+     - serious
+     - Every request, grant and select between the levels is a one-cycle pulse, the granting side keeps the pending
+       flag, and one engine never gets both ports in one cycle.
+     - Assertion "no tag outstanding twice", ordering run with one engine enabled
+     - open
+   * - DR-6
+     - A VLAN-tagged IPv4 header with a header length of 15 words puts TCP at byte 78, which needs a window base of 76,
+       beyond the first limit of 64.
+     - minor
+     - Window bases from 0 to 124 in 4-byte steps, with bytes past the header reading zero.
+     - protocols run (VLAN, QinQ, IPv4 options of every length, IPv6)
+     - open
+   * - DR-7
+     - A packet reset cleared the credit counters while the table, not reset, returned no credits, so the first lookup
+       after the reset was never granted. Responses to older requests would land in new packets.
+     - serious
+     - The table shares the packet reset and discards older requests. Counters reset to 32 without credit pulses,
+       credits and responses are ignored in reset, and a response for a context with no lookup outstanding is dropped.
+     - pkt_reset run
+     - open
+   * - DR-8
+     - The ring side samples the read acknowledge, and a packet reset then clears the read-data hold register before
+       the data is captured, so the read completes with good status and data zero.
+     - serious
+     - The hold register has no reset and is loaded only by an access. Each reset's minimum length covers a full round
+       trip of the crossing.
+     - reset_min run
+     - open
+   * - DR-9
+     - A clock-gated register group whose enable stays low during reset sees no clock edge and leaves reset in its
+       power-up state.
+     - serious
+     - Every clock gate's enable includes its domain's reset (registers without a reset are covered by SR-4).
+     - Four-state reset simulation (Icarus), gate-level simulation by sign-off from random starts
+     - open
+   * - DR-10
+     - The reset reaches the flops through the synchronizer, the fan-out and the engine pin register, so hdr_ready and
+       the table request valids stay live for up to three edges after pkt_rst_n falls, and beats taken then are lost.
+     - minor
+     - Every ready and valid output is forced low by the synchronizer's asynchronously asserted output, and inputs are
+       ignored until the logic leaves reset.
+     - Assertion "no ready or valid while in reset", pkt_reset and ring_reset runs
+     - open
+   * - DR-11
+     - With one source point per bump at a 50 um pitch, the drop is about 2.3% in the top and 3.2% over the engines
+       against a top share of 2.0%, while an engine's own drop is near 0.2% against its 1.0%.
+     - serious
+     - Each bump is taken as a 16 um pad on the M9 straps under it. The 3% is shared as 0.5% in an engine and 2.5% in
+       the top.
+     - ir check of sign-off at both levels
+     - open
+   * - DR-12
+     - The table ports carry 414 signals, and a 10 um channel has about 440 usable vertical tracks on M3, M5 and M7
+       and only 208 M5 pin sites at its mouth.
+     - serious
+     - Table pins on the north edge over E1 and E2, ring, scan, clock and reset pins on the south edge over E5 and E6,
+       both routed on M7. The spine starts at 90 um.
+     - Floorplan check in CI (pin sides, layers), first global route of the cluster (overflow)
+     - open
+   * - DR-13
+     - An engine holds about 6,500 flops with five contexts, more than eight chains of 650 can take.
+     - minor
+     - Chains of at most 800 flops, and 10 chains an engine.
+     - Floorplan check in CI (chain count and length), scan shift simulation
+     - open
+   * - SR-1
+     - Only engine 3 is enabled. A registered res_ready is still high one cycle after the select, and the collector
+       selects the same engine a second time.
+     - serious
+     - res_ready is a one-cycle pulse for each staged result. The collector keeps a pending flag for each engine, set
+       by the pulse and cleared by the select.
+     - ordering run with only engine 3 enabled
+     - open
+   * - SR-2
+     - A packet reset falls between the two beats of a header. The ingress buffer is not reset and offers the second
+       beat, which is taken as a first beat and misaligns the header stream.
+     - serious
+     - A beat with hdr_last high that arrives when a first beat is expected is discarded without a slot or an order
+       entry, and DROP_COUNT counts it.
+     - pkt_reset run, whose header source is not reset
+     - open
+   * - SR-3
+     - The ring has no backpressure. A request arriving in the ring cycle after another, or a reply ready while a
+       message must be forwarded, is lost.
+     - serious
+     - A request that arrives while the node is busy is answered at once with the busy status in its own slot. A reply
+       waits for a free ring cycle, and forwarded messages go first.
+     - ring_busy run
+     - open
+   * - SR-4
+     - The rule that a clock gate's enable includes the reset opens the gate of the read-data hold register during a
+       packet reset, and a read becomes a good-status zero.
+     - serious
+     - Registers without a reset are exempt. The hold register's gate uses its load enable alone, which is blocked
+       while the packet domain is in reset.
+     - reset_min run, with a packet reset in each cycle of a ring read
+     - open
+   * - SR-5
+     - Synchronous resets that sample the synchronizer's asynchronously asserted output can see a partial reset edge,
+       and an instruction memory write is corrupted.
+     - serious
+     - Two more flops without asynchronous reset follow the synchronizer before it drives the synchronous resets, the
+       fan-out and the clock-gate enables. The asynchronous output only forces the port outputs low.
+     - Crossings check of sign-off (reset scheme), pkt_reset and reset_min runs
+     - open

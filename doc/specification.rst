@@ -1,0 +1,537 @@
+Design specification
+====================
+
+Design
+------
+
+Handbelle-PPE is the packet-header parser cluster of a 400G DPU. One cluster serves one direction of one 200 GbE
+port, and the die holds four of them, for ingress and egress at each port. Headers of 128 bytes enter at the west
+edge from the ingress buffer, are shared out over eight identical parse engines and leave at the east edge as one
+256-bit result per packet, in the order in which the headers arrived. Each engine runs a microcoded parse program from
+its own instruction memory and looks up keys in a table across the die through two table ports at the north edge. A
+configuration ring at the south edge loads the programs and reaches the registers. The other port's MAC receive bus
+crosses the cluster from west to east on three register stages.
+
+The cluster is built in ASAP7 at two levels. ppe_engine is hardened once and placed eight times. ppe_cluster holds
+the dispatcher, the collector, the table arbiter, the ring node and the pass-through pipeline, and places the engines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 22 34 20
+
+   * - Level
+     - Copies
+     - Planned cells
+     - Macros
+     - Signal layers
+   * - ppe_engine
+     - 8
+     - 26,000 each
+     - 1 fakeram_256x128, 2 fakeram7_64x256
+     - M1 to M6
+   * - ppe_cluster
+     - 1
+     - 18,000 of its own
+     - 8 ppe_engine
+     - M1 to M7
+
+The cluster comes to about 226,000 cells (8 x 26,000 + 18,000) and 24 SRAM macros. SLVT cells make up at most 25% of
+the cells of each level. The number of contexts in an engine is the sizing parameter (NUM_CONTEXTS in ppe_pkg) and is
+set as described under Throughput.
+
+SRAMs, clock gates and synchronizers are used only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Wrapper
+     - Contents
+   * - ppe_sram_imem
+     - fakeram_256x128, the instruction memory
+   * - ppe_sram_hdr
+     - fakeram7_64x256, one header bank
+   * - ppe_clock_gate
+     - ASAP7 ICG cell, with scan_en as test enable
+   * - ppe_sync
+     - Synchronizer, three stages into pkt_clk and two into ring_clk
+   * - ppe_reset_sync
+     - Reset synchronizer followed by two retiming flops
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 24 18
+
+   * - Clock
+     - func period
+     - shift period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - pkt_clk
+     - 1.120 ns (892.9 MHz)
+     - 10 ns
+     - 30 ps in func, 250 ps in shift
+     - 8 ps
+   * - ring_clk
+     - 10 ns, asynchronous to pkt_clk
+     - 10 ns
+     - 250 ps
+     - 8 ps
+
+Setup is met at SS (0.63 V, 100 C) and hold at FF, both with extracted parasitics and 5% OCV. The fakeram views exist
+only at the typical corner. They are used at every corner with a 10% derate, and every figure that rests on them is an
+estimate.
+
+In the func mode scan_en and scan_mode are held at 0. In the shift mode both are held at 1 by case analysis and both
+clocks run at 100 MHz.
+
+Resets
+------
+
+pkt_rst_n and ring_rst_n are active low. Each is asserted asynchronously and released through ppe_reset_sync in the
+top, with three pkt_clk stages or two ring_clk stages. The synchronizer's output then passes through two more flops
+without asynchronous reset before it drives the synchronous resets, the fan-out and the clock-gate enables. Without
+these flops a register with a synchronous reset could sample a partial reset edge and, for example, complete half of an
+instruction memory write.
+
+The synchronizer's asynchronously asserted output drives only a gate that forces the domain's ready and valid outputs
+low (hdr_ready, res_tvalid, tbl0_req_valid and tbl1_req_valid in the packet domain, ring_out_valid in the ring
+domain). No port therefore takes or offers a transfer from the edge at which its reset falls. Every other register
+with a reset takes it synchronously, because the ASAP7 scan flop has no asynchronous reset. The packet reset reaches the engines through
+a registered fan-out (engine port pkt_srst_n) that is timed as an ordinary path, so the whole domain leaves reset in one
+cycle. scan_mode bypasses both reset synchronizers so that the tester drives the resets.
+
+The configuration and status registers are in the packet domain, at the units that use them, and the ring node only
+carries accesses across. A ring reset alone therefore never disturbs traffic. A packet reset alone clears the engines,
+the dispatcher, the collector, the arbiter, the registers and the packet side of the ring crossing, and keeps the
+contents of the instruction memories. The pass-through pipeline has no reset. What each reset does at the ports, and
+its minimum length, is specified in the Interface and programming model chapter, section Clocks and resets.
+
+Cluster units
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ppe_dispatch
+     - Registers the header stream at the west pins. Picks the next enabled engine with credit, round robin over eight
+       credit counters of 0 to 32, sends both beats on the header bus with that engine's hdr_sel, and writes the
+       engine number into the order queue. Sends program words from the ring on the same bus between headers.
+       Discards a beat with hdr_last high that arrives when a first beat is expected, and counts it in DROP_COUNT.
+   * - ppe_collect
+     - Holds the order queue (256 entries of 3 bits, one for each header in flight) and a pending flag for each
+       engine, set by the engine's res_ready pulse and cleared by its res_sel. Sends a one-cycle res_sel to the engine
+       at the head of the queue when that engine's flag is set, and takes the result from the result chain two cycles
+       later. A select can go out every cycle, with an output-buffer entry reserved for each select in flight.
+       Results leave on res_* as one AXI4-Stream beat a packet.
+   * - ppe_table_arb
+     - Keeps a pending flag for each engine, set by its request pulse and cleared by the grant. Grants at most one
+       engine on each table port in each cycle, round robin and only with credit, and never one engine on both ports in
+       one cycle. Steers the granted key onto that port's key chain, registers the request at the north side of the
+       spine, and returns each response to the engine and context named by its tag.
+   * - ppe_ring_node
+     - Ring stop on ring_clk. Takes the requests addressed to ring_node_id, performs one register access at a time
+       through a request and acknowledge handshake into the packet domain, and forwards all other messages. A request
+       that arrives while the node is busy is answered at once with the busy status, and a reply waits for a ring
+       cycle with nothing to forward.
+   * - ppe_passthru
+     - Three register stages from pt_in_* to pt_out_*, at the west edge, mid-spine and the east edge, with no reset
+       and no enable.
+
+Engine units
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ppe_hdr_buffer
+     - 32 header slots in two 64x256 banks, used as a circular queue, with each slot's 32 sideband bits in flops. Beat
+       b of slot s is written at address 2s + b, its low half in bank 0 and its high half in bank 1, so each bank holds
+       alternate 32-byte chunks. Header writes take priority over window loads, result staging and result writes. A
+       slot is freed in order once the collector has taken its result, and slot_free returns the credit.
+   * - ppe_window_load
+     - Loads a context's 64-byte window from any base from 0 to 124 in 4-byte steps. Reads the chunks that cover the
+       window in one or two cycles and rotates them by whole words. Bytes past the 128th read as zero. One loader serves
+       all contexts.
+   * - ppe_ctx_sched
+     - Tracks each context (idle, loading, ready, waiting, done) and gives the oldest queued slot to an idle context.
+       Each cycle it picks a ready context other than the one that issued in the previous cycle.
+   * - ppe_fetch
+     - One PC for each context and the instruction memory of 256 words of 128 bits. A program word from the header bus
+       takes one fetch cycle.
+   * - ppe_context
+     - For each context the window (64 bytes), eight 16-bit registers, the 128-bit key, the lookup response, PC, state
+       and step count, clock-gated by group.
+   * - ppe_execute
+     - Extracts a 16-bit field at any byte offset of the issuing context's window, masks it, compares it with a 16-bit
+       value and branches. Also executes the register operations, key building, lookup issue, window moves and the end
+       of a program.
+   * - ppe_result
+     - Builds the 256-bit result and writes it into the header's own slot. When the oldest slot's packet has ended,
+       stages its result in the output register and pulses res_ready. Drives the result onto the result chain two
+       cycles after res_sel, and drives zero in every other cycle.
+   * - ppe_lookup_port
+     - Holds a request-pending bit for each context. Picks a pending context round robin, reads the key from that
+       context's own key register, which cannot change while the context waits, and sends a one-cycle request pulse
+       with key and context held in the output register. Sends the next request only after the grant. Registers both
+       responses at the pins and writes each into its context.
+
+Issue pipeline
+--------------
+
+The engine issues in two stages. In F the scheduler picks a ready context and its PC addresses the instruction memory.
+In X the instruction leaves the memory, the field is extracted from the context's window, masked and compared, and the
+branch forms the next PC into the context's PC register. Register, key and state updates are written at the end of X.
+A context issues at most every other cycle, and the engine issues every cycle while two contexts are ready.
+
+X is the critical loop and has no extra stage. The window of the issuing context is chosen by a register written in F,
+and the 4:1 context mux settles while the memory is read. Because extract offsets are immediates relative to the
+window and variable header lengths are handled by window moves, the loop holds no adder. The loop budget at SS is derived
+below. It rests on the typical-only memory view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - pkt_clk period
+     - 1,120
+   * - Setup uncertainty
+     - 30
+   * - Instruction memory clock-to-output, 218 ps plus 10% derate
+     - 240
+   * - Left for offset buffering onto the mux selects, two 64:1 byte muxes, the 16-bit masked compare, the branch
+       select, the PC mux and the PC register's setup, including their OCV derate
+     - 850
+
+The RTL of the loop is restructured until its placed timing at SS is within 5% of the period (56 ps).
+
+Two paths keep setup slack at SS in the frozen design for the changes described under ECO readiness. F keeps at least
+200 ps, because ECO 1 lets a lookup response that arrives in the select cycle make its context eligible at once. For
+the same reason the response must come from a flop at the engine pins. The dispatcher's engine choice keeps at least
+150 ps for the 6-bit compare that ECO 2 puts ahead of its round robin.
+
+Throughput
+----------
+
+The packet clock is set by the minimum-frame rate of one 200 GbE port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Minimum frame on the wire
+     - 64-byte frame, 8-byte preamble, 12-byte gap
+     - 84 bytes
+   * - Packet rate
+     - 200 Gb/s / (84 x 8 bits)
+     - 297.62 Mpps
+   * - Packet clock
+     - 297.62 Mpps x 24 cycles / 8 engines
+     - 892.86 MHz (1.120 ns)
+   * - Header interval at the cluster
+     - 24 cycles / 8 engines
+     - 3 cycles
+
+Each engine must finish a packet every 24 cycles, and the cluster must accept a header every 3 cycles. The header
+stream delivers at most one header every 2 cycles. In the reference workload every minimum-size packet issues 20
+instructions and one lookup, whose latency at the table is uniform from 20 to 40 cycles. A packet then holds a
+context for about 86 cycles, 40 of them issuing. Because the contexts share one issue slot, a closed-queue estimate
+gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Contexts
+     - Cycles a packet, estimate
+     - Cycles a header, estimate
+     - header_interval_cycles, measured
+   * - 4
+     - 24.6
+     - 3.07
+     - see the run record
+   * - 5
+     - 22.0
+     - 2.75
+     - see the run record
+
+The estimate expects five contexts, and the engine is built with five. The sizing run decides. It synthesizes the
+engine with 3, 4 and 5 contexts, runs the workload at each, and takes the count nearest 26,000 cells among those that
+meet the goal. The workload run streams 2,000 headers back to back and prints ``FIGURE header_interval_cycles``, the
+mean number of cycles between accepted headers in steady state. The goal is at most 3.0.
+
+Interfaces
+----------
+
+The ports, protocols, registers, instruction set and port budgets are specified in the Interface and programming model
+chapter. The header stream and the pass-through bus enter at the west edge, and the results and the pass-through bus
+leave at the east edge. The table ports stand at the north edge and the ring, scan, clock and reset pins at the south
+edge. Because a budget counts from the mean clock arrival at the port registers, the time left inside the cluster is
+the period less the setup uncertainty and the external delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - Interface
+     - Clock
+     - External delay
+     - Left inside
+   * - hdr_*, res_*
+     - pkt_clk, 1,120 ps
+     - 450 ps
+     - 640 ps
+   * - pt_in_*
+     - pkt_clk, 1,120 ps
+     - 560 ps
+     - 530 ps
+   * - pt_out_*
+     - pkt_clk, 1,120 ps
+     - 505 ps
+     - 585 ps
+   * - tbl0_*, tbl1_*
+     - pkt_clk, 1,120 ps
+     - 615 ps
+     - 475 ps
+   * - ring_*
+     - ring_clk, 10 ns
+     - 4 ns
+     - 5.75 ns
+
+Every engine input is registered within about 20 um of its pin, and every engine output leaves from a register as
+close to its pin. A path between the two levels therefore runs from a register in the spine to a register at the
+engine's pin edge and is timed flat across the hierarchy. Requests, grants and selects between the top and an engine
+are one-cycle pulses, and the granting side keeps the pending state, so a pulse that crosses the pin registers is acted
+on exactly once.
+
+Floorplan
+---------
+
+::
+
+                 north: tbl0_*, tbl1_* on M7 over E1 and E2
+          +----------+    +----------+    +----------+    +----------+
+          |    E0    |    |    E1    |    |    E2    |    |    E3    |  R0
+          |          |    |          |    |          |    |          |
+          +---pins---+    +---pins---+    +---pins---+    +---pins---+
+   west   |                       spine, 90 um                       |  east
+   hdr_*  |  dispatch          table arbiter, ring node       collect |  res_*
+   pt_in_*|  pt stage 1              pt stage 2            pt stage 3 |  pt_out_*
+          +---pins---+    +---pins---+    +---pins---+    +---pins---+
+          |          |    |          |    |          |    |          |
+          |    E4    |    |    E5    |    |    E6    |    |    E7    |  MX
+          +----------+    +----------+    +----------+    +----------+
+          |<-136 um->|<-->|
+                      10 um
+                 south: ring_*, scan_*, clocks, resets on M7 over E5 and E6
+
+The eight engines stand in two rows of four around a horizontal spine. The north row is placed R0 and the south row MX,
+so every engine's pin edge faces the spine. The channels between engines are 10 um wide and at most 12 um. The spine
+carries all west-to-east traffic on M4 and M6 and holds the top's logic. Engines route up to M6 and the top to M7. Over
+the engines the top routes only on M7.
+
+The busiest cut of the spine sets its height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Horizontal wires at the busiest cut
+     - Wires
+   * - Pass-through bus
+     - 560
+   * - Header bus
+     - 550
+   * - Result chain
+     - 256
+   * - Two key chains
+     - 270
+   * - Two response buses
+     - 140
+   * - Control
+     - 70
+   * - Total
+     - about 1,850
+
+M4 (48 nm pitch) and M6 (64 nm pitch) give about 36 tracks per um, 34 after the M6 straps, and 24 per um at 70% use.
+The 1,850 wires then need 77 um, and the spine starts at 90 um. It is resized from the congestion map of the cluster's
+first global route.
+
+The two table ports carry 414 signals. A 10 um channel offers about 640 vertical tracks on M3, M5 and M7, about 440 at
+70% use, and only 208 M5 pin sites at its mouth, too few for the table signals. The table pins stand on
+the north edge above E1 and E2 and run straight down to the spine on M7 over those engines. The ring, scan, clock and
+reset pins stand on the south edge above E5 and E6 and run up the same way.
+
+An engine is near square at 46% utilization, counted as standard cells (taps included, fill and decap excluded) plus
+macros over the core area, on the routed database. The outlines below follow from the cell estimate and are set at
+RTL freeze from the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Size
+     - Derivation
+     - Value
+   * - Engine cells
+     - After scan, clock tree and repair, estimate
+     - about 4,000 um2
+   * - Engine macros
+     - 16.72 x 84.0 + 2 x 33.25 x 46.8
+     - 4,516 um2
+   * - Engine core
+     - (4,000 + 4,516) / 0.46 = 18,500 um2
+     - about 136 x 136 um
+   * - Cluster width
+     - 4 x 136 + 3 x 10 = 574 um, plus the edges
+     - about 590 um
+   * - Cluster height
+     - 2 x 136 + 90 = 362 um, plus the edges
+     - about 380 um
+
+An engine has about 1,100 signal pins on its 136 um pin edge, about 8 pins per um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 12 20 24
+
+   * - Macro
+     - Wrapper
+     - Per engine
+     - Size
+     - Place
+   * - fakeram_256x128
+     - ppe_sram_imem
+     - 1
+     - 16.72 x 84.0 um
+     - Edge opposite the pins
+   * - fakeram7_64x256
+     - ppe_sram_hdr
+     - 2
+     - 33.25 x 46.8 um
+     - Near the pin edge
+
+Every fakeram has all its pins on one M4 edge, which faces the engine's logic. The contexts and the extract unit stand
+between the header banks and the instruction memory.
+
+Power
+-----
+
+The cluster has one supply pair, VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Level
+     - Grid
+     - Supply pins
+   * - ppe_engine
+     - M1 and M2 rails, M5 and M6 straps
+     - M6 straps
+   * - ppe_cluster
+     - The engine's grid repeated in the spine and channels, M7 straps over the engines onto their M6 pins, and an M8
+       and M9 mesh
+     - M9 at the bump sites
+
+The drop analysis feeds each rail at the chip's bump sites over the cluster, at a 50 um pitch for each rail, with each
+bump taken as a 16 um pad on the M9 straps under it. It never feeds every strap. The static drop limit of 3% on each rail
+is shared out between the levels, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Level
+     - Static IR drop limit
+   * - ppe_engine
+     - 0.5%
+   * - ppe_cluster, its own grid
+     - 2.5%
+   * - Total
+     - 3.0%
+
+The power estimate below is at TT. It takes 5 mW for each fakeram_256x128 and 4 mW for each fakeram7_64x256, and is
+an estimate because the macro figures are fixed and the macro views typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - One engine
+     - Cluster
+   * - Macros, 5 + 2 x 4 mW
+     - 13 mW
+     - 104 mW
+   * - Engine logic
+     - 22 mW
+     - 176 mW
+   * - Top logic
+     -
+     - 20 mW
+   * - Total
+     - 35 mW
+     - 300 mW
+
+This is about 1.3 W/mm2 over the cluster (300 mW on 590 x 380 um) and 1.9 W/mm2 over an engine (35 mW on 136 x 136
+um).
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop except the stages of the synchronizers and reset synchronizers. The chains invert, because
+ASAP7's scan flop has only an inverted output. Each chain holds the flops of one clock, at most 800 of them, and is
+stitched by placement. An engine has about 6,500 flops with five contexts and needs at least 9 chains. It has 10
+(scan_in[9:0], scan_out[9:0]), which leaves room for the flops of an ECO. The top has 8 chains. The cluster's chain ports and their numbering are given in the Interface and
+programming model chapter, section Cluster ports.
+
+Register groups with an enable are clock-gated through ppe_clock_gate. These include the context windows, registers
+and keys, the result staging and the order queue. The test enable of every gate is scan_en. The enable of every gate
+includes its domain's reset, so that a synchronous reset reaches the gated registers. Registers without a reset are
+exempt. The read-data hold register of the ring crossing has no reset, and its gate opens on its load enable alone,
+which is blocked while the packet domain is in reset. A packet reset therefore cannot turn a read into a good-status
+zero.
+
+ECO readiness
+-------------
+
+After netlist freeze the floorplan, pins, macros, clock tree and grid are frozen. An ECO adds or moves at most 300
+cells in the engine master and at most 300 at the top. Its new flops join existing clock leaves and scan chains. The
+frozen design therefore keeps the slack reserves given under Issue pipeline and a spread of spare gates, placed after
+global placement and tied off. The register map reserves DISPATCH_LIMIT at address 0x000C for ECO 2. The dispatcher's
+credit counters already give each engine's count of queued headers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - ECO
+     - Level
+     - Change
+   * - 1
+     - ppe_engine
+     - A context whose lookup response arrives in its issue-select cycle issues in that cycle, not one cycle later.
+       This lengthens the F loop.
+   * - 2
+     - ppe_cluster
+     - The dispatcher skips an engine that holds more queued headers than DISPATCH_LIMIT, a 6-bit field. The reset
+       value 0 disables the limit. The change affects dispatch latency and waits for that to be approved.
+
+Revision A is the frozen design. Revision B adds ECO 1 in the engine and ECO 2 in the top, each as a script on
+revision A's routed database with its RTL change as a patch. Revision B is signed off as ppe_engine_b and
+ppe_cluster_b against the same limits, and both revisions ship.

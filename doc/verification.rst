@@ -1,0 +1,123 @@
+Verification plan
+=================
+
+The cluster is verified by one self-checking testbench of ppe_cluster against a reference model. The testbench is
+written from the specification (the Design specification and the Interface and programming model chapters) without
+reading the RTL. Sign-off then repeats its runs on the netlists, measures their coverage and injects mutants into the
+RTL. A few scripts of the project cover what sign-off does not.
+
+Reference model and scoreboard
+------------------------------
+
+The reference model (ppe_model_pkg) implements the Interface and programming model chapter at the level of
+transactions. It holds each engine's instruction memory and the registers as the ring leaves them, runs the parse
+program on every accepted header and predicts its result, its lookup keys and the register reads. The testbench's
+table model answers each lookup after 20 to 40 cycles with data derived from the key, so the model can predict the
+lookup response that the program sees.
+
+The scoreboard compares every res_tdata with the model's prediction, in the order in which the headers' first beats
+were accepted. It compares every ring reply with the model's registers, every table request with the predicted key and
+tag, and pt_out_* with pt_in_* three cycles earlier. After a reset it drops the predictions that the specification
+declares lost and expects the outcome that the specification states.
+
+Bench runs
+----------
+
+Each run is selected by a plusarg (``+test=NAME``), ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+All runs together take less than 40 seconds, because sign-off repeats them on netlists and for every mutant. pkt_clk
+runs at 1.120 ns and ring_clk at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - workload
+     - 2,000 minimum-size headers back to back with the reference program (20 instructions and one lookup a packet) and
+       a table latency from 20 to 40 cycles. Prints ``FIGURE header_interval_cycles`` and gives the activity for power.
+   * - protocols
+     - Headers with VLAN, QinQ, IPv4 options of every length and IPv6, window moves to every base, and two contexts of
+       one engine issuing lookups in consecutive issue slots.
+   * - backpressure
+     - res_tready held low and released at random, so that every engine holds results waiting, with gaps on hdr_valid
+       and credits held back by the table model.
+   * - program_load
+     - Programs loaded through the ring into disabled engines, program words between headers, a write to IMEM_DATA3
+       while a word waits, every register, unlisted addresses and the step limit.
+   * - pkt_reset
+     - A packet reset alone in mid-traffic with lookups outstanding, including one between the two beats of a header
+       from a source that is not reset, an access in the first cycle after the reset ends, and full traffic after it.
+   * - ring_reset
+     - A ring reset alone in mid-traffic and during an access, with packet traffic checked as undisturbed, and an access
+       in the first cycle after the reset ends.
+   * - reset_min
+     - Both resets at their minimum lengths, alone and together, from a random start state, and a packet reset placed
+       in each cycle of a ring read and of a ring write.
+   * - ordering
+     - One engine in which a younger packet always finishes first, and a run with only engine 3 enabled and a single
+       requesting engine, checked against arrival order.
+   * - ring_busy
+     - Requests to this node in consecutive ring cycles, and replies that meet forwarded messages, checked for the busy
+       status and for no lost message.
+   * - passthru
+     - Random data on pt_in_* in every cycle, through both resets, checked on every bit three cycles later.
+
+The sizing run synthesizes the engine with 3, 4 and 5 contexts and runs workload at each, to give the cell count and
+header_interval_cycles for every count.
+
+Assertions
+----------
+
+The assertions are active in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Assertion
+     - Rule
+   * - no tag outstanding twice
+     - A tag is never sent on either table port while a request with the same tag awaits its response.
+   * - no ready or valid while in reset
+     - hdr_ready, res_tvalid, tbl0_req_valid and tbl1_req_valid are low from the edge at which pkt_rst_n falls until
+       the packet domain has left reset, and ring_out_valid is low in the same way for ring_rst_n.
+
+Sign-off
+--------
+
+Sign-off runs every bench run on the RTL. Its gate-level simulation repeats every run on the synthesized and the
+final netlists, from three random start states and from all ones. Coverage requires 90% of the RTL's lines and
+branches over all runs. The mutant check requires the runs to catch 26 of 30 mutants drawn over all modules and 14 of
+20 drawn in control logic. CI runs the bench from the first landing, the mutants from the first landing whose bench
+passes and the coverage from RTL freeze. Sign-off also proves the netlists equivalent and checks the clock-domain
+crossings, including the reset scheme.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Script
+     - What it checks
+   * - Scan shift simulation
+     - Shifts a pattern through every chain in the shift mode at 100 MHz, allowing for each chain's inversion, and
+       checks each chain's length.
+   * - Four-state simulation
+     - Simulates the cluster in Icarus from an unknown state through both resets, and fails if any control output is
+       unknown after reset.
+   * - Flat timing
+     - Links the cluster's routed netlist with its eight engines and their parasitics in sta, and times setup and hold
+       across the boundary at both corners in both modes.
+   * - Floorplan check
+     - Holds the placed design and the flow's settings to the floorplan and scan targets in CI: utilization,
+       keep-outs, pin sides, macro orientation, routing layers, chain count and chain length.
+
+Each script must be seen to fail once on a bad input before it is relied on, and a script that cannot run fails.
+
+Status
+------
+
+None of the runs, checks or scripts above has been run yet.
