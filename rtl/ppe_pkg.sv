@@ -42,6 +42,8 @@ package ppe_pkg;
   localparam int F_RD_LO = 52;
   localparam int F_SRC_LO = 55;
   localparam int F_IMM_LO = 59;
+  localparam int F_COPY_LO = 75;
+  localparam int OFFSET_COPIES = 7;
 
   // conditions
   localparam logic [1:0] COND_NEVER = 2'd0;

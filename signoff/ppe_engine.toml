@@ -1,0 +1,29 @@
+include = "signoff/ppe_engine.limits.toml"
+design = "designs/ppe_engine.json"
+
+[files]
+synth = "build/ppe_engine/synth.v"
+odb = "build/ppe_engine/final.odb"
+gds = "build/ppe_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppe_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppe_engine/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
