@@ -113,7 +113,7 @@ the header stream realigns on the next first beat.
 Scan
 ----
 
-The cluster has 88 chains (scan_in[87:0], scan_out[87:0]), eight of the top and ten in each engine, with at most 800
+The cluster has 89 chains (scan_in[88:0], scan_out[88:0]), nine of the top and ten in each engine, with at most 800
 flops each. Each chain holds the flops of one clock and inverts, because the ASAP7 scan flop has only an inverted
 output. In the shift mode scan_en and scan_mode are 1, both clocks run at 100 MHz and every scan port has a 4 ns budget.
 In the func mode both are 0. The chain numbering is given in the Interface and programming model chapter, section

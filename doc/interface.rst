@@ -83,7 +83,9 @@ register has no reset and is not loaded while the packet domain is in reset.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-ring_out_valid is low from the edge at which ring_rst_n falls. The ring node drops any message it holds, any reply it
+ring_out_valid is low from the edge at which ring_rst_n falls. Messages that arrive in the first four ring_clk edges
+after ring_rst_n rises, while the node is still in reset behind its synchronizer and retiming flops, are lost and not
+forwarded; the node takes messages from the fifth edge on. The ring node drops any message it holds, any reply it
 is waiting to send and its side of an access in flight. A write in flight may or may not take effect, and its reply
 is lost. Packet traffic is not disturbed.
 
@@ -179,11 +181,11 @@ the port registers, with minimum delays of 0.
      - both
      - 4 ns in shift
      - Scan shift enable and test mode. Both are 0 in functional operation.
-   * - scan_in[87:0], scan_out[87:0]
+   * - scan_in[88:0], scan_out[88:0]
      - in, out
      - both
      - 4 ns in shift
-     - Chains 0 to 7 are the top's, chain 8 + 10e + k is chain k of engine e.
+     - Chains 0 to 7 hold the top's pkt_clk flops and chain 8 its ring_clk flops. Chain 9 + 10e + k is chain k of engine e.
 
 Header stream
 ~~~~~~~~~~~~~
@@ -192,7 +194,9 @@ A header is 128 bytes in two beats. The first beat carries bytes 0 to 63 and has
 bytes 64 to 127 and has hdr_last high. hdr_side is taken from the first beat and ignored on the second. While
 hdr_valid is high and hdr_ready is low, the source holds the beat. hdr_ready is registered and can fall at any time.
 
-hdr_ready is low in reset, while no enabled engine has a free slot, and while a program word is being sent.
+hdr_ready is low in reset. Ahead of a first beat it is also low while no enabled engine has a free slot, while a
+program word waits or is sent, and for one cycle after a write to ENGINE_ENABLE or IMEM_DATA3. Ahead of a second beat
+it is high outside reset, so that a waiting program word cannot hold up the header it would split.
 
 When the dispatcher expects a first beat and accepts a beat with hdr_last high, it discards that beat, uses no slot
 and writes no order entry. This realigns the stream after a packet reset that fell between the two beats of a header.
@@ -356,8 +360,9 @@ is ignored and answers with status 0.
      - Reserved for the queued-header limit of the second stepping. Reads 0, writes are ignored, status 0.
 
 A program word is sent on the header bus in a cycle between headers, never between the two beats of one header, and
-hdr_ready is low while it waits and while it is sent. A write to IMEM_DATA3 while the previous word is still waiting
-replaces the waiting word's data and address. Software loads a program only into engines that are disabled and hold
+hdr_ready is low while it waits and while it is sent. The word uses IMEM_DATA0 to IMEM_DATA3, IMEM_ADDR and IMEM_MASK
+as they are when it goes out, so a write to any of them while a word waits changes that word. A write to IMEM_ADDR
+wins over the increment in the same cycle. HEADER_COUNT counts a header when its first beat is sent to an engine. Software loads a program only into engines that are disabled and hold
 no headers, or rewrites words with their old values; an engine whose program changes while it parses gives undefined
 results for the packets it holds, but still ends each of them (see the step limit).
 
@@ -541,7 +546,15 @@ taken, and no instruction is fetched in that cycle.
 The engine stages the result of its oldest slot once that packet has ended, and pulses res_ready. The collector keeps a
 pending flag for each engine, set by that pulse and cleared when it sends res_sel, so each staged result is taken
 exactly once. When res_sel is high in cycle c, res_valid and res_data carry the result in cycle c + 2, the slot is freed
-and slot_free pulses. A res_sel with no result staged is ignored.
+and slot_free pulses in the same cycle. A res_sel with no result staged is ignored.
+
+A lookup is outstanding from the request pulse until its response arrives. lkp_req_ctx and lkp_req_key hold until the
+cycle after the engine's pin register has seen lkp_grant, so with lkp_grant at the pin in cycle g they can change in
+cycle g + 2 at the earliest, and the arbiter takes the key by cycle g + 1. A response at the pins in cycle r is written
+to LR at the end of cycle r + 1. A new packet goes to the lowest-numbered idle context.
+
+Bits 127:75 of a program word are stored by the engine as copies of the off field and zeros, to spread the load of the
+extract's selects over more memory outputs. They are not visible at any port, and software writes them as zero.
 
 Shared resources
 ----------------

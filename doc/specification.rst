@@ -497,7 +497,7 @@ Scan and clock gating
 Every flop is a scan flop except the stages of the synchronizers and reset synchronizers. The chains invert, because
 ASAP7's scan flop has only an inverted output. Each chain holds the flops of one clock, at most 800 of them, and is
 stitched by placement. An engine has about 6,500 flops with five contexts and needs at least 9 chains. It has 10
-(scan_in[9:0], scan_out[9:0]), which leaves room for the flops of an ECO. The top has 8 chains. The cluster's chain ports and their numbering are given in the Interface and
+(scan_in[9:0], scan_out[9:0]), which leaves room for the flops of an ECO. The top has about 6,400 flops and 9 chains, eight of pkt_clk and one of ring_clk. The cluster's chain ports and their numbering are given in the Interface and
 programming model chapter, section Cluster ports.
 
 Register groups with an enable are clock-gated through ppe_clock_gate. These include the context windows, registers

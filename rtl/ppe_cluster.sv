@@ -48,9 +48,9 @@ module ppe_cluster
   input  logic          scan_en,
   input  logic          scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [87:0]   scan_in,
+  input  logic [SCAN_PORTS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [87:0]   scan_out
+  output logic [SCAN_PORTS-1:0] scan_out
 );
 
   localparam int UNIT_DISPATCH = 0;
@@ -244,8 +244,8 @@ module ppe_cluster
     .lkp_rsp1_data (rsp_data[1]),
     .slot_free     (slot_free[0]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[8 +: ENGINE_CHAINS]),
-    .scan_out      (scan_out[8 +: ENGINE_CHAINS])
+    .scan_in       (scan_in[TOP_CHAINS + 0 +: ENGINE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 0 +: ENGINE_CHAINS])
   );
 
   ppe_engine u_engine_1 (
@@ -273,8 +273,8 @@ module ppe_cluster
     .lkp_rsp1_data (rsp_data[1]),
     .slot_free     (slot_free[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[18 +: ENGINE_CHAINS]),
-    .scan_out      (scan_out[18 +: ENGINE_CHAINS])
+    .scan_in       (scan_in[TOP_CHAINS + 10 +: ENGINE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 10 +: ENGINE_CHAINS])
   );
 
   ppe_engine u_engine_2 (
@@ -302,8 +302,8 @@ module ppe_cluster
     .lkp_rsp1_data (rsp_data[1]),
     .slot_free     (slot_free[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[28 +: ENGINE_CHAINS]),
-    .scan_out      (scan_out[28 +: ENGINE_CHAINS])
+    .scan_in       (scan_in[TOP_CHAINS + 20 +: ENGINE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 20 +: ENGINE_CHAINS])
   );
 
   ppe_engine u_engine_3 (
@@ -331,8 +331,8 @@ module ppe_cluster
     .lkp_rsp1_data (rsp_data[1]),
     .slot_free     (slot_free[3]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[38 +: ENGINE_CHAINS]),
-    .scan_out      (scan_out[38 +: ENGINE_CHAINS])
+    .scan_in       (scan_in[TOP_CHAINS + 30 +: ENGINE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 30 +: ENGINE_CHAINS])
   );
 
   ppe_engine u_engine_4 (
@@ -360,8 +360,8 @@ module ppe_cluster
     .lkp_rsp1_data (rsp_data[1]),
     .slot_free     (slot_free[4]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[48 +: ENGINE_CHAINS]),
-    .scan_out      (scan_out[48 +: ENGINE_CHAINS])
+    .scan_in       (scan_in[TOP_CHAINS + 40 +: ENGINE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 40 +: ENGINE_CHAINS])
   );
 
   ppe_engine u_engine_5 (
@@ -389,8 +389,8 @@ module ppe_cluster
     .lkp_rsp1_data (rsp_data[1]),
     .slot_free     (slot_free[5]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[58 +: ENGINE_CHAINS]),
-    .scan_out      (scan_out[58 +: ENGINE_CHAINS])
+    .scan_in       (scan_in[TOP_CHAINS + 50 +: ENGINE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 50 +: ENGINE_CHAINS])
   );
 
   ppe_engine u_engine_6 (
@@ -418,8 +418,8 @@ module ppe_cluster
     .lkp_rsp1_data (rsp_data[1]),
     .slot_free     (slot_free[6]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[68 +: ENGINE_CHAINS]),
-    .scan_out      (scan_out[68 +: ENGINE_CHAINS])
+    .scan_in       (scan_in[TOP_CHAINS + 60 +: ENGINE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 60 +: ENGINE_CHAINS])
   );
 
   ppe_engine u_engine_7 (
@@ -447,8 +447,8 @@ module ppe_cluster
     .lkp_rsp1_data (rsp_data[1]),
     .slot_free     (slot_free[7]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[78 +: ENGINE_CHAINS]),
-    .scan_out      (scan_out[78 +: ENGINE_CHAINS])
+    .scan_in       (scan_in[TOP_CHAINS + 70 +: ENGINE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 70 +: ENGINE_CHAINS])
   );
 
   assert property (@(posedge pkt_clk) pkt_rst_n || !(hdr_ready || res_tvalid || tbl0_req_valid || tbl1_req_valid));

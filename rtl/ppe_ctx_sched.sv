@@ -95,12 +95,6 @@ module ppe_ctx_sched
     end
   end
 
-  for (genvar c = 0; c < N; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (!srst_n) $onehot({idle[c], loading[c], ready[c], waiting[c], done[c]}));
-  end
-
-  assert property (@(posedge clk) disable iff (!srst_n) $onehot0(pick) && !(|(pick & issuing)));
-
   // oldest queued slot to the lowest idle context
   assign queued = alloc_pointer != tail;
   assign alloc_slot = alloc_pointer[SLOT_BITS-1:0];

@@ -30,6 +30,7 @@ module ppe_engine
   output logic                     slot_free,
 
   input  logic                     scan_en,
+  // the chains are stitched after synthesis
   // verilator lint_off UNUSEDSIGNAL
   input  logic [ENGINE_CHAINS-1:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL

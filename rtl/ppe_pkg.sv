@@ -107,7 +107,7 @@ package ppe_pkg;
 
   // scan
   localparam int ENGINE_CHAINS = 10;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 9;
   localparam int SCAN_PORTS = TOP_CHAINS + NUM_ENGINES * ENGINE_CHAINS;
 
   // cluster top

@@ -1,5 +1,8 @@
 package ppe_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import ppe_pkg::*;
 
   typedef bit [HEADER_BYTES*8-1:0] header_t;
@@ -131,7 +134,7 @@ package ppe_model_pkg;
       int position;
       if (index >= WINDOW_BYTES)
         return 8'h00;
-      position = base + index;
+      position = int'(base) + index;
       if (position >= HEADER_BYTES)
         return 8'h00;
       return header[position*8 +: 8];
@@ -188,7 +191,7 @@ package ppe_model_pkg;
       issued++;
 
       off = word[F_OFF_LO +: 6];
-      field = {window_byte(off), window_byte(off + 1)};
+      field = {window_byte(int'(off)), window_byte(int'(off) + 1)};
       masked = field & word[F_MASK_LO +: 16];
       cond = word[F_COND_LO +: 2];
       case (cond)
@@ -211,7 +214,7 @@ package ppe_model_pkg;
         OP_KEY: key_words[rd] = operand;
         OP_WIN: begin
           sum = operand + imm;
-          base = (sum > MAX_BASE) ? 7'(MAX_BASE) : {sum[6:2], 2'b00};
+          base = (int'(sum) > MAX_BASE) ? 7'(MAX_BASE) : {sum[6:2], 2'b00};
         end
         OP_END: begin
           ended = 1;
@@ -349,7 +352,7 @@ package ppe_model_pkg;
       word = {imem_data[3], imem_data[2], imem_data[1], imem_data[0]};
       for (int e = 0; e < NUM_ENGINES; e++)
         if (imem_mask[e])
-          programs[e].write(imem_addr, word);
+          programs[e].write(int'(imem_addr), word);
       imem_addr++;
     endfunction
 

@@ -1,5 +1,8 @@
 package ppe_stimulus_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import ppe_pkg::*;
   import ppe_model_pkg::*;
 

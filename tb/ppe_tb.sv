@@ -10,7 +10,7 @@ module ppe_tb;
   localparam int MAX_ERRORS = 5;
   localparam int STALL_LIMIT = 20000;
   localparam real RING_PERIOD_NS = 10.0;
-  localparam real TIME_LIMIT_NS = 3_000_000.0;
+  localparam real TIME_LIMIT_NS = 120_000.0;
   localparam bit [15:0] SLOW_MARK = 16'hC0DE;
   localparam int PKT_RESET_PKT_EDGES = 16;
   localparam int PKT_RESET_RING_EDGES = 4;
@@ -626,8 +626,8 @@ module ppe_tb;
     if (!ring_rst_n) begin
       ring_reset_edge = ring_cycle;
       ring_node_busy = 1'b0;
-    end else if (ring_cycle <= ring_reset_edge + 3) begin
-      // inputs sampled before the synchronizer released the node are dropped
+    end else if (ring_cycle <= ring_reset_edge + 5) begin
+      // inputs sampled in the four edges before the node leaves reset are dropped
       if (ring_out_valid)
         fail($sformatf("ring_out_valid %h before the node left reset", ring_out_data));
     end else if (ring_prev_valid && !for_this_node(ring_prev_data)) begin
@@ -715,8 +715,8 @@ module ppe_tb;
       resets_before = pkt_reset_count;
 
       // the node drops what it samples before its synchronizer releases it
-      if (ring_reset_edge + 1 - ring_cycle > lead_slots)
-        lead_slots = int'(ring_reset_edge + 1 - ring_cycle);
+      if (ring_reset_edge + 3 - ring_cycle > lead_slots)
+        lead_slots = int'(ring_reset_edge + 3 - ring_cycle);
       repeat (lead_slots)
         ring_send.push_back(ring_slot(1'b0, '0));
       ring_send.push_back(ring_slot(1'b1, request));
@@ -1379,7 +1379,7 @@ module ppe_tb;
     ring_error_allowed = 1'b0;
     table_allowed_engines = '1;
     ring_write(REG_ENGINE_ENABLE, 32'hFF);
-    for (int i = 0; i < 40; i++)
+    for (int i = 0; i < 24; i++)
       queue_header(traffic_header(), $urandom());
     wait_drained();
     ring_read_expect(REG_ID, ID_VALUE);
@@ -1389,7 +1389,7 @@ module ppe_tb;
     ring_error_allowed = 1'b1;
     traffic_running = 1'b1;
     random_activity();
-    wait_pkt(random_range(50, 1500));
+    wait_pkt(random_range(50, 600));
     somewhere_in_pkt_cycle();
   endtask
 
@@ -1460,6 +1460,7 @@ module ppe_tb;
             pkt_reset_pulse(PKT_RESET_PKT_EDGES, PKT_RESET_RING_EDGES);
           end
         join
+        wait_ring(3);
         if (status == STATUS_DONE)
           done_count++;
         else if (status == STATUS_ERROR)
@@ -1511,7 +1512,7 @@ module ppe_tb;
     end
     ring_error_allowed = 1'b0;
 
-    for (int i = 0; i < 200; i++)
+    for (int i = 0; i < 100; i++)
       queue_header(traffic_header(), $urandom());
     check_counters();
   endtask

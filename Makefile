@@ -1,0 +1,103 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+BLOCK ?= ppe_engine
+BUILD ?= build/$(BLOCK)
+RTL ?= rtl/ppe_pkg.sv $(filter-out rtl/ppe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+export THREADS BLOCK BUILD RTL FLOW_HOME
+export QT_QPA_PLATFORM := offscreen
+
+LIBRARY := flow/lib/kit.tcl flow/lib/stage.tcl flow/$(BLOCK)/setup.tcl
+
+# the top reads the engine as a hardened block through its abstract and timing views
+ENGINE_VIEWS := $(addprefix build/ppe_engine/views/,ppe_engine.lef ppe_engine_ss.lib ppe_engine_tt.lib ppe_engine_ff.lib)
+ifeq ($(BLOCK),ppe_cluster)
+BLOCKS := $(ENGINE_VIEWS)
+endif
+TOOLS := $(shell yosys -V; openroad -version)
+
+.PHONY: synth floorplan scan global_place place views ci ci-place check-floorplan check-floorplan-bad FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/place.odb
+
+# a stage reruns only when the content of its inputs changes
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOLS) $(THREADS)'; } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+$(BUILD)/synth.stamp: flow/lib/synth.tcl $(LIBRARY) constraints/$(BLOCK)/func.sdc $(RTL) $(BLOCKS) FORCE
+	$(stamp)
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	yosys -q -l $(BUILD)/logs/synth.log -c flow/lib/synth.tcl
+	@tail -n 40 $(BUILD)/reports/synth_stat.txt
+
+$(BUILD)/floorplan.stamp: flow/$(BLOCK)/floorplan.tcl flow/lib/pins.tcl $(LIBRARY) $(BUILD)/synth.v $(BLOCKS) FORCE
+	$(stamp)
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/$(BLOCK)/floorplan.tcl
+
+$(BUILD)/scan.stamp: flow/lib/scan.tcl $(LIBRARY) $(BUILD)/floorplan.odb FORCE
+	$(stamp)
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp
+	$(OPENROAD) -log $(BUILD)/logs/scan.log flow/lib/scan.tcl
+
+$(BUILD)/global_place.stamp: flow/lib/global_place.tcl $(LIBRARY) constraints/$(BLOCK)/func.sdc $(BUILD)/scan.odb FORCE
+	$(stamp)
+$(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
+	$(OPENROAD) -log $(BUILD)/logs/global_place.log flow/lib/global_place.tcl
+
+$(BUILD)/place.stamp: flow/lib/place.tcl flow/lib/chains.tcl $(LIBRARY) constraints/$(BLOCK)/func.sdc $(BUILD)/global_place.odb FORCE
+	$(stamp)
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(OPENROAD) -log $(BUILD)/logs/place.log flow/lib/place.tcl
+
+# abstract and timing views of a hardened block, one session a corner
+VIEW_STAGE ?= place
+views: $(BUILD)/views/$(BLOCK).lef
+$(BUILD)/views.stamp: flow/lib/views.tcl $(LIBRARY) constraints/$(BLOCK)/views.sdc $(BUILD)/$(VIEW_STAGE).odb FORCE
+	$(stamp)
+$(BUILD)/views/$(BLOCK).lef: $(BUILD)/views.stamp
+	CORNER=SS VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD)/logs/views_SS.log flow/lib/views.tcl
+	CORNER=TT VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD)/logs/views_TT.log flow/lib/views.tcl
+	CORNER=FF VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD)/logs/views_FF.log flow/lib/views.tcl
+
+ifeq ($(BLOCK),ppe_cluster)
+$(ENGINE_VIEWS) &: FORCE
+	$(MAKE) BLOCK=ppe_engine BUILD=build/ppe_engine views
+endif
+
+ci-place: $(BUILD)/place.odb
+	$(OPENROAD) -log $(BUILD)/logs/ci_place.log flow/lib/ci_check.tcl
+	$(MAKE) check-floorplan
+
+# every landing: the engine through placement with its checks, and the early sign-off of both levels
+ci: ci-place check-floorplan-bad
+	signoff run signoff/ppe_engine.toml --early build/ppe_engine/place.odb
+	$(MAKE) BLOCK=ppe_cluster synth
+	signoff run signoff/ppe_cluster.toml --early build/ppe_cluster/synth.v
+
+check-floorplan: $(BUILD)/place.odb
+	CHECK_DATABASE=$(BUILD)/place.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# the check must fail on a floorplan that breaks every target it holds
+BAD := tests/cases/check_floorplan_bad
+check-floorplan-bad:
+	@mkdir -p build/flowdev
+	@if CHECK_DATABASE=$(BAD)/ppe_engine.def CHECK_SETTINGS=$(BAD)/settings.tcl BLOCK=ppe_engine \
+	  $(OPENROAD) scripts/check_floorplan.tcl >build/flowdev/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed $(BAD)"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" build/flowdev/check_floorplan_bad.log || { echo "missing: $$line"; exit 1; }; done <$(BAD)/expected.txt
+	@echo "check_floorplan failed on $(BAD) as expected"
+
+FORCE:

@@ -1,0 +1,34 @@
+source /opt/signoff/sdc.tcl
+
+# packet clock
+create_clock -name pkt_clk -period 1120 [get_ports pkt_clk]
+set_clock_uncertainty -setup 30 [get_clocks pkt_clk]
+set_clock_uncertainty -hold 8 [get_clocks pkt_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# functional mode never shifts, so the scan enable is held low
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the fakeram views are typical only, so they take a wider derate at every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# partition ports
+# every engine port is registered at its pin, so the top keeps most of the cycle
+set outside [at_mean_arrival pkt_clk]
+set_input_delay {*}$outside -max 850 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 850 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
