@@ -2,7 +2,8 @@ Design review
 =============
 
 Each row below is a fault shown by working a concrete case through the design before its RTL was written. The DR rows
-come from the review of the design and the SR rows from a second reading of it. Every fix is part of the
+come from the review of the design, the SR rows from a second reading of it, and the AR rows from later changes of
+the architecture, which get the same review. Every fix is part of the
 specification. A row stays open until the test or run that covers it has passed.
 
 .. list-table::
@@ -154,4 +155,14 @@ specification. A row stays open until the test or run that covers it has passed.
      - Two more flops without asynchronous reset follow the synchronizer before it drives the synchronous resets, the
        fan-out and the clock-gate enables. The asynchronous output only forces the port outputs low.
      - Crossings check of sign-off (reset scheme), pkt_reset and reset_min runs
+     - open
+   * - AR-1
+     - Register, key and base writes were planned at the end of X. An ADD on an extracted field then forms in the same
+       cycle as the extract, and placed timing missed by about 400 ps. Moving those writes one cycle later (a W stage)
+       opens a hazard: the window loader could read a base that is still being written.
+     - serious
+     - Register, key and base writes take a W stage after X. A context issues at most every other cycle, so its next
+       instruction still sees them. State and PC stay in X. The window loader skips a context whose base is written
+       in that cycle.
+     - protocols run (WIN after ADD on every IPv4 header length), workload run
      - open

@@ -190,11 +190,13 @@ Issue pipeline
 
 The engine issues in two stages. In F the scheduler picks a ready context and its PC addresses the instruction memory.
 In X the instruction leaves the memory, the field is extracted from the context's window, masked and compared, and the
-branch forms the next PC into the context's PC register. Register, key and state updates are written at the end of X.
-A context issues at most every other cycle, and the engine issues every cycle while two contexts are ready.
+branch forms the next PC into the context's PC register. The context's state is updated at the end of X. Register, key
+and base writes take one more stage (W), so that an ADD or a shift on the extracted field does not sit in the cycle of
+the extract. A context issues at most every other cycle, so its next instruction still sees those writes, and the engine
+issues every cycle while two contexts are ready. The window loader skips a context whose base is written in that cycle.
 
 X is the critical loop and has no extra stage. The window of the issuing context is chosen by a register written in F,
-and the 4:1 context mux settles while the memory is read. Because extract offsets are immediates relative to the
+and the 5:1 context mux settles while the memory is read. Because extract offsets are immediates relative to the
 window and variable header lengths are handled by window moves, the loop holds no adder. The loop budget at SS is derived
 below. It rests on the typical-only memory view and is an estimate.
 

@@ -75,12 +75,14 @@ module ppe_ctx_sched
     end
   end
 
+  // The scheduler keeps its own copy of the issuing context. Written as pick alone, synthesis merges it with the
+  // fetch stage's copy, whose fanout to the window muxes then lies on the issue select path.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       issuing <= '0;
     end
     else begin
-      issuing <= pick;
+      issuing <= pick_valid ? pick : '0;
     end
   end
 
