@@ -21,7 +21,7 @@ BLOCKS := $(ENGINE_VIEWS)
 endif
 TOOLS := $(shell yosys -V; openroad -version)
 
-.PHONY: synth floorplan scan global_place place views ci ci-place check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan scan global_place place views ci ci-function ci-layout ci-place check-floorplan check-floorplan-bad FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -62,6 +62,45 @@ $(BUILD)/place.stamp: flow/lib/place.tcl flow/lib/chains.tcl $(LIBRARY) constrai
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/lib/place.tcl
 
+# clock tree, routing and the final database, each session timed at the slow and the fast corner
+.PHONY: cts global_route route final finish
+AFTER_PLACE := flow/lib/corners.tcl $(LIBRARY) constraints/$(BLOCK)/func.sdc
+
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+finish: $(BUILD)/final.gds
+
+$(BUILD)/cts.stamp: flow/lib/cts.tcl flow/lib/chains.tcl flow/$(BLOCK)/clock.tcl $(AFTER_PLACE) $(BUILD)/place.odb FORCE
+	$(stamp)
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(OPENROAD) -log $(BUILD)/logs/cts.log flow/lib/cts.tcl
+
+$(BUILD)/global_route.stamp: flow/lib/global_route.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(AFTER_PLACE) $(BUILD)/cts.odb FORCE
+	$(stamp)
+$(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
+	$(OPENROAD) -log $(BUILD)/logs/global_route.log flow/lib/global_route.tcl
+
+$(BUILD)/route.stamp: flow/lib/route.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(AFTER_PLACE) $(BUILD)/global_route.odb FORCE
+	$(stamp)
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(OPENROAD) -log $(BUILD)/logs/route.log flow/lib/route.tcl
+
+$(BUILD)/final.stamp: flow/lib/finish.tcl $(AFTER_PLACE) $(BUILD)/route.odb FORCE
+	$(stamp)
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(OPENROAD) -log $(BUILD)/logs/final.log flow/lib/finish.tcl
+
+# the kit has no layout of the fakeram macros, so their cells stay empty in the stream, as in the stock flow
+$(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
+	$(stamp)
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$$(cat $(BUILD)/final.cells)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/final.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >$(BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/gds.log; exit 1; }
+	@grep -E '^\[(WARNING|ERROR)\]' $(BUILD)/logs/gds.log || true
+
 # abstract and timing views of a hardened block, one session a corner
 VIEW_STAGE ?= place
 views: $(BUILD)/views/$(BLOCK).lef
@@ -81,11 +120,21 @@ ci-place: $(BUILD)/place.odb
 	$(OPENROAD) -log $(BUILD)/logs/ci_place.log flow/lib/ci_check.tcl
 	$(MAKE) check-floorplan
 
-# every landing: the engine through placement with its checks, and the early sign-off of both levels
-ci: ci-place check-floorplan-bad
-	signoff run signoff/ppe_engine.toml --early build/ppe_engine/place.odb
-	$(MAKE) BLOCK=ppe_cluster synth
-	signoff run signoff/ppe_cluster.toml --early build/ppe_cluster/synth.v
+# every landing: the function checks of both levels, the engine through placement with its checks,
+# and the early sign-off of both levels; the two halves run side by side
+CI_JOBS ?= 6
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
+	signoff run signoff/ppe_engine.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/ppe_engine-function
+	signoff run signoff/ppe_cluster.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/ppe_cluster-function
+
+ci-layout: ci-place check-floorplan-bad
+	signoff run signoff/ppe_engine.toml --early build/ppe_engine/place.odb -j 2 --out build/ci/ppe_engine-early
+	$(MAKE) --no-print-directory BLOCK=ppe_cluster synth
+	signoff run signoff/ppe_cluster.toml --early build/ppe_cluster/synth.v -j 2 --out build/ci/ppe_cluster-early
+	BLOCK=ppe_engine BUILD=build/ppe_engine $(OPENROAD) -log build/ppe_engine/logs/reserve_slack.log scripts/reserve_slack.tcl
 
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DATABASE=$(BUILD)/place.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl

@@ -20,6 +20,13 @@ repair_design
 write_report place_repair_design.txt [timing_report "placement after repair_design"]
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# buffers that repair put over a macro are legalized into the nearest rows, far from the wire they served,
+# so repair once more from legal places
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose

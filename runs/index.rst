@@ -1,0 +1,105 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup at SS with 5% OCV and the 10% macro derate, from
+placement-estimated wires and ideal clocks unless the stage says otherwise. Hold, overflow and DRC are given where
+the stage reaches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 10 10 8 8 8 18
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2, cells)
+   * - Engine run 4 (:doc:`2026-12-23-engine-placement`)
+     - ppe_engine
+     - global placement
+     - -342.2
+     - -221,986.5
+     - not run
+     - not run
+     - not run
+     - 3,547.9 synthesized
+   * - Engine run 6, repair_timing added
+     - ppe_engine
+     - placement
+     - -3.7
+     - -47.4
+     - not run
+     - not run
+     - not run
+     - 4,095.0
+   * - Engine run 8, port fences
+     - ppe_engine
+     - placement
+     - +10.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,075.7
+   * - Engine, separate issue register, two repair passes
+     - ppe_engine
+     - placement
+     - +5.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,107.0
+   * - Context sizing (:doc:`2026-12-23-sizing`)
+     - ppe_engine
+     - synthesis and workload run
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 3,473 (5 contexts, without macros)
+   * - Cluster, eight chains (:doc:`2026-12-23-cluster-placement`)
+     - ppe_cluster
+     - scan stitching, failed
+     - -127.7 at global placement
+     - -147.5
+     - not run
+     - not run
+     - not run
+     - 3,019.2 synthesized
+   * - Cluster, nine chains, one repair pass
+     - ppe_cluster
+     - placement
+     - -119.7
+     - -205.5
+     - not run
+     - not run
+     - not run
+     - 5,035.0
+   * - Cluster, global route of that placement
+     - ppe_cluster
+     - global route
+     - -953.9 (global-route parasitics)
+     - -15,862.9
+     - not run
+     - 0
+     - not run
+     - 5,035.0
+   * - Cluster, two repair passes
+     - ppe_cluster
+     - placement
+     - -23.2
+     - -33.3
+     - not run
+     - not run
+     - not run
+     - 4,995.2
+
+Sign-off runs of the function group at the commit that adds this table: at both levels lock, design and bench pass
+(the workload run gives bench_header_interval_cycles 2.43). Mutants pass at the top (5 survivors) and fail at the
+engine, 25 of 30 caught against 26 (8 survivors, listed in signoff/pending).
