@@ -21,7 +21,7 @@ BLOCKS := $(ENGINE_VIEWS)
 endif
 TOOLS := $(shell yosys -V; openroad -version)
 
-.PHONY: synth floorplan scan global_place place views ci ci-function ci-layout ci-place check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan scan global_place place views ci ci-engine-function ci-cluster-function ci-layout ci-place check-floorplan check-floorplan-bad FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -120,19 +120,21 @@ ci-place: $(BUILD)/place.odb
 	$(OPENROAD) -log $(BUILD)/logs/ci_place.log flow/lib/ci_check.tcl
 	$(MAKE) check-floorplan
 
-# every landing: the function checks of both levels, the engine through placement with its checks,
-# and the early sign-off of both levels; the two halves run side by side
-CI_JOBS ?= 6
+# every landing: the function checks of each level, and the engine through placement with its checks and
+# the early sign-off of both levels, the three side by side
+CI_JOBS ?= 4
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j3 ci-engine-function ci-cluster-function ci-layout
 
-ci-function:
+ci-engine-function:
 	signoff run signoff/ppe_engine.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/ppe_engine-function
+
+ci-cluster-function:
 	signoff run signoff/ppe_cluster.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/ppe_cluster-function
 
 ci-layout: ci-place check-floorplan-bad
 	signoff run signoff/ppe_engine.toml --early build/ppe_engine/place.odb -j 2 --out build/ci/ppe_engine-early
-	$(MAKE) --no-print-directory BLOCK=ppe_cluster synth
+	$(MAKE) --no-print-directory BLOCK=ppe_cluster BUILD=build/ppe_cluster synth
 	signoff run signoff/ppe_cluster.toml --early build/ppe_cluster/synth.v -j 2 --out build/ci/ppe_cluster-early
 	BLOCK=ppe_engine BUILD=build/ppe_engine $(OPENROAD) -log build/ppe_engine/logs/reserve_slack.log scripts/reserve_slack.tcl
 

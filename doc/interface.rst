@@ -78,7 +78,11 @@ discarded (see Header stream).
 
 A ring access whose packet side is in reset completes on the ring with the error status. An access whose acknowledge
 reached the ring side before the reset completes normally, with its read data intact, because the read-data hold
-register has no reset and is not loaded while the packet domain is in reset.
+register has no reset and is not loaded while the packet domain is in reset. So a read that completes with status 0
+carries the value from before the reset, and a write that completes with status 0 reads back as the reset value
+afterwards. A write that completes with the error status may or may not have taken effect. Because the ring side sees
+the packet reset through its own synchronizer, an access that arrives within about five ring_clk edges after
+pkt_rst_n rises may still answer with the error status.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -294,8 +298,10 @@ Registers
 ---------
 
 The registers are 32 bits wide, at word addresses on the ring. They live in the packet domain and are reset by the
-packet reset. An address that is not listed answers with status 3 and has no effect. A write to a read-only register
-is ignored and answers with status 0.
+packet reset. An address that is not listed answers with status 3 and has no effect, unless the packet domain is in
+reset, when the error status is given. A write to a read-only register is ignored and answers with status 0. Unused
+bits read as zero and ignore writes. The data field of a read request is ignored. IMEM_DATA0 to IMEM_DATA3 keep their
+values after a word is sent, and IMEM_ADDR shows its increment once the word has gone out.
 
 .. list-table::
    :header-rows: 1
