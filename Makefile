@@ -137,6 +137,27 @@ ci-layout: ci-place check-floorplan-bad
 	$(MAKE) --no-print-directory BLOCK=ppe_cluster BUILD=build/ppe_cluster synth
 	signoff run signoff/ppe_cluster.toml --early build/ppe_cluster/synth.v -j 2 --out build/ci/ppe_cluster-early
 	BLOCK=ppe_engine BUILD=build/ppe_engine $(OPENROAD) -log build/ppe_engine/logs/reserve_slack.log scripts/reserve_slack.tcl
+	$(MAKE) --no-print-directory fourstate fourstate-bad
+	scripts/scan_shift.sh ppe_engine
+	$(MAKE) --no-print-directory scan-shift-bad
+
+# the project's own simulations: no control output unknown after reset, and a shift through every chain
+.PHONY: fourstate fourstate-bad scan-shift scan-shift-bad
+fourstate:
+	scripts/fourstate.sh
+
+fourstate-bad:
+	@if scripts/fourstate.sh --bad >build/fourstate-bad.log 2>&1; then echo "fourstate passed its faulty RTL"; exit 1; fi
+	@grep -q "FAIL" build/fourstate-bad.log || { echo "fourstate gave no verdict on its faulty RTL"; exit 1; }
+	@echo "fourstate failed on tests/cases/fourstate_bad as expected"
+
+scan-shift:
+	scripts/scan_shift.sh ppe_engine ppe_cluster
+
+scan-shift-bad:
+	@if scripts/scan_shift.sh --bad >build/scan-shift-bad.log 2>&1; then echo "scan_shift passed its broken netlists"; exit 1; fi
+	@grep -q "FAIL" build/scan-shift-bad.log || { echo "scan_shift gave no verdict on its broken netlists"; exit 1; }
+	@echo "scan_shift failed on tests/cases/scan_shift_bad as expected"
 
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DATABASE=$(BUILD)/place.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl

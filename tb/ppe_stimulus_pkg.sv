@@ -23,6 +23,13 @@ package ppe_stimulus_pkg;
   localparam bit [7:0] CODE_V6_UDP = 8'h62;
   localparam bit [7:0] CODE_V6_OTHER = 8'h63;
 
+  // end codes and lengths of the directed programs
+  localparam bit [7:0] CODE_SWEEP_PASS = 8'h5A;
+  localparam bit [7:0] CODE_SWEEP_MISMATCH = 8'hE0;
+  localparam int EXTRACT_WORDS = WINDOW_BYTES + 2;
+  localparam int WINDOW_WORDS = 46;
+  localparam int STRAY_WORDS = 3;
+
   function automatic bit [31:0] random32();
     return $urandom();
   endfunction
@@ -217,6 +224,73 @@ package ppe_stimulus_pkg;
     ppe_header_builder builder;
     builder = new();
     return builder.pack();
+  endfunction
+
+  // every offset compared with the header's own bytes; a mismatch ends at the last word with its offset in r0
+  function automatic ppe_program extract_sweep_program(header_t header);
+    ppe_program instructions;
+    bit [15:0] field;
+    instructions = new();
+    for (int offset = 0; offset < WINDOW_BYTES; offset++) begin
+      field[15:8] = header[offset*8 +: 8];
+      field[7:0] = (offset + 1 < WINDOW_BYTES) ? header[(offset + 1)*8 +: 8] : 8'h00;
+      instructions.write(offset, encode(6'(offset), 16'hFFFF, field, COND_NE, 8'(EXTRACT_WORDS - 1), OP_ADD, 3'd0,
+                                        4'd14, 16'(offset)));
+    end
+    instructions.write(EXTRACT_WORDS - 2, encode(0, 0, 0, COND_NEVER, 0, OP_END, 0, 4'd14, {8'd0, CODE_SWEEP_PASS}));
+    instructions.write(EXTRACT_WORDS - 1, encode(0, 0, 0, COND_NEVER, 0, OP_END, 0, 4'd14,
+                                                 {8'd0, CODE_SWEEP_MISMATCH}));
+    return instructions;
+  endfunction
+
+  // window moved to the base in header byte 1, then every even offset read: 26 fields through four chained
+  // lookups, whose last response reaches the result, and the rest into registers
+  function automatic ppe_program window_sweep_program();
+    ppe_program instructions;
+    int address;
+    int offset;
+    instructions = new();
+    address = 0;
+    offset = 0;
+    instructions.write(address++, encode(0, 16'h00FF, 0, COND_NEVER, 0, OP_WIN, 0, SRC_FIELD, 0));
+    for (int round = 0; round < 4; round++) begin
+      for (int word = 0; word < 8; word++) begin
+        if (round > 0 && word < 2)
+          instructions.write(address++, encode(0, 0, 0, COND_NEVER, 0, OP_KEY, 3'(word), SRC_LR0 + 4'(word), 0));
+        else begin
+          instructions.write(address++, encode(6'(offset), 16'hFFFF, 0, COND_NEVER, 0, OP_KEY, 3'(word), SRC_FIELD,
+                                               0));
+          offset += 2;
+        end
+      end
+      instructions.write(address++, encode(0, 0, 0, COND_NEVER, 0, OP_LOOKUP, 0, 4'd14, 0));
+    end
+    for (int register = 0; register < 6; register++) begin
+      instructions.write(address++, encode(6'(offset), 16'hFFFF, 0, COND_NEVER, 0, OP_ADD, 3'(register), SRC_FIELD,
+                                           0));
+      offset += 2;
+    end
+    instructions.write(address++, encode(0, 0, 0, COND_NEVER, 0, OP_ADD, 3'd6, SRC_BASE, 0));
+    instructions.write(address++, encode(6'd63, 16'hFFFF, 0, COND_NEVER, 0, OP_ADD, 3'd7, SRC_FIELD, 0));
+    instructions.write(address++, encode(0, 0, 0, COND_NEVER, 0, OP_END, 0, 4'd14, {8'd0, CODE_SWEEP_PASS}));
+    return instructions;
+  endfunction
+
+  function automatic header_t window_sweep_header(int base);
+    ppe_header_builder builder;
+    builder = new();
+    builder.put8(1, 8'(base));
+    return builder.pack();
+  endfunction
+
+  // one lookup on the second instruction, then a spin to the step limit
+  function automatic ppe_program stray_program();
+    ppe_program instructions;
+    instructions = new();
+    instructions.write(0, encode(0, 16'hFFFF, 0, COND_NEVER, 0, OP_KEY, 3'd0, SRC_FIELD, 0));
+    instructions.write(1, encode(0, 0, 0, COND_NEVER, 0, OP_LOOKUP, 0, 4'd14, 0));
+    instructions.write(2, encode(0, 0, 0, COND_ALWAYS, 8'd2, OP_ADD, 3'd0, 4'd0, 16'd1));
+    return instructions;
   endfunction
 
   function automatic insn_t random_word(bit [3:0] op, int first, int last);

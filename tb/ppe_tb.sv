@@ -19,6 +19,14 @@ module ppe_tb;
   localparam int PREFIX_WORDS = 43;
   localparam int ISA_WORDS = 28;
 
+  // three synchronizer stages and two retiming flops keep the logic in reset through the fifth edge after
+  // pkt_rst_n rises, so the registered hdr_ready can first be high at the seventh
+  localparam int PKT_RELEASE_EDGES = 6;
+
+  // a stray packet runs 253 instructions after its lookup and one before the next packet's lookup in that
+  // context, so a stray sent within this many cycles of the response cannot meet a new lookup
+  localparam int STRAY_WINDOW = 100;
+
   // cluster ports
   logic pkt_clk;
   logic ring_clk;
@@ -206,6 +214,11 @@ module ppe_tb;
   int overtaking_responses;
   int stray_responses[2];
   int stray_credits[2];
+  longint response_cycle[64];
+  int stray_percent;
+  int stray_live[2];
+  int stray_absent[2];
+  int stray_by_tag[64];
 
   // pass-through
   logic [559:0] pt_history[3];
@@ -249,6 +262,17 @@ module ppe_tb;
   int pkt_reset_count;
   int ring_busy_replies;
 
+  // messages in the four ring edges after release, which the node drops
+  bit ring_probe_enable;
+  bit ring_probe_phase;
+  int ring_probe_seen[2][4];
+
+  // first hdr_ready after each packet reset
+  longint pkt_reset_edge;
+  bit ready_pending;
+  int ready_edges_min;
+  int ready_edges_max;
+
   initial begin
     errors = 0;
     pkt_cycle = 0;
@@ -271,7 +295,22 @@ module ppe_tb;
       table_debt_peak[p] = 0;
       stray_responses[p] = 0;
       stray_credits[p] = 0;
+      stray_live[p] = 0;
+      stray_absent[p] = 0;
     end
+    stray_percent = 0;
+    foreach (response_cycle[i]) begin
+      response_cycle[i] = -1;
+      stray_by_tag[i] = 0;
+    end
+    ring_probe_enable = 1'b0;
+    ring_probe_phase = 1'b0;
+    foreach (ring_probe_seen[k, i])
+      ring_probe_seen[k][i] = 0;
+    pkt_reset_edge = 0;
+    ready_pending = 1'b1;
+    ready_edges_min = 1000;
+    ready_edges_max = 0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     scan_en = 1'b0;
@@ -329,6 +368,21 @@ module ppe_tb;
   // packet clock domain of the testbench
   always @(posedge pkt_clk) begin
     pkt_cycle++;
+
+    // first hdr_ready after a packet reset
+    if (!pkt_rst_n) begin
+      pkt_reset_edge = pkt_cycle;
+      ready_pending = 1'b1;
+    end else if (ready_pending && hdr_ready) begin
+      ready_pending = 1'b0;
+      if (pkt_cycle - pkt_reset_edge <= PKT_RELEASE_EDGES)
+        fail($sformatf("hdr_ready high at the edge %0d after pkt_rst_n rose, while the logic is in reset",
+                       pkt_cycle - pkt_reset_edge));
+      if (int'(pkt_cycle - pkt_reset_edge) < ready_edges_min)
+        ready_edges_min = int'(pkt_cycle - pkt_reset_edge);
+      if (int'(pkt_cycle - pkt_reset_edge) > ready_edges_max)
+        ready_edges_max = int'(pkt_cycle - pkt_reset_edge);
+    end
 
     // result sink
     if (sink_held && pkt_rst_n) begin
@@ -465,6 +519,9 @@ module ppe_tb;
     entry = expected_queue.pop_front();
     if (!entry.complete)
       fail($sformatf("result for header %0d before its second beat was accepted", entry.number));
+    else if (seen[R_CODE_LO +: 8] == CODE_SWEEP_MISMATCH && entry.result[R_CODE_LO +: 8] == CODE_SWEEP_PASS)
+      fail($sformatf("extract sweep of header %0d (side %h) failed at offset %0d", entry.number,
+                     seen[R_SIDE_LO +: 32], seen[15:0]));
     else if (seen != entry.result)
       fail($sformatf("header %0d result\n  seen     %s\n  expected %s", entry.number, describe_result(seen),
                      describe_result(entry.result)));
@@ -489,6 +546,8 @@ module ppe_tb;
       table_tag_busy[i] = 1'b0;
     foreach (outstanding_by_engine[e])
       outstanding_by_engine[e] = 0;
+    foreach (response_cycle[i])
+      response_cycle[i] = -1;
     table_debt[0] = 0;
     table_debt[1] = 0;
   endfunction
@@ -522,6 +581,25 @@ module ppe_tb;
       outstanding_peak_by_engine[engine] = outstanding_by_engine[engine];
   endfunction
 
+  // a context past its lookup, else one that does not exist
+  function automatic logic [TAG_BITS-1:0] stray_tag(int port);
+    logic [TAG_BITS-1:0] live[$];
+    logic [TAG_BITS-1:0] tag;
+    for (int t = 0; t < 64; t++)
+      if (int'(t[2:0]) < NUM_CONTEXTS && !table_tag_busy[t] && response_cycle[t] >= 0 &&
+          pkt_cycle > response_cycle[t] && pkt_cycle - response_cycle[t] <= STRAY_WINDOW)
+        live.push_back(6'(t));
+    if (live.size() > 0 && $urandom_range(7, 0) != 0) begin
+      tag = live[$urandom_range(live.size() - 1, 0)];
+      stray_live[port]++;
+      stray_by_tag[tag]++;
+    end else begin
+      tag = {3'($urandom()), 3'($urandom_range(7, NUM_CONTEXTS))};
+      stray_absent[port]++;
+    end
+    return tag;
+  endfunction
+
   task automatic table_step();
     int pick;
     int credit_pick;
@@ -551,6 +629,7 @@ module ppe_tb;
           if (int'(table_pending[i].tag[5:3]) == engine && table_pending[i].issued < request.issued)
             overtaking_responses++;
         table_tag_busy[request.tag] = 1'b0;
+        response_cycle[request.tag] = pkt_cycle;
         outstanding_by_engine[engine]--;
         tbl_rsp_valid[p] <= 1'b1;
         tbl_rsp_tag[p] <= request.tag;
@@ -564,6 +643,10 @@ module ppe_tb;
         stray_responses[p]--;
         tbl_rsp_valid[p] <= 1'b1;
         tbl_rsp_tag[p] <= 6'($urandom());
+        tbl_rsp_data[p] <= {$urandom(), $urandom()};
+      end else if (stray_percent > 0 && int'($urandom_range(99, 0)) < stray_percent) begin
+        tbl_rsp_valid[p] <= 1'b1;
+        tbl_rsp_tag[p] <= stray_tag(p);
         tbl_rsp_data[p] <= {$urandom(), $urandom()};
       end else begin
         tbl_rsp_valid[p] <= 1'b0;
@@ -655,11 +738,23 @@ module ppe_tb;
         fail($sformatf("unexpected ring message %h (node busy %b with request %h)", ring_out_data,
                        ring_node_busy, ring_node_request));
     end
+    if (ring_rst_n && ring_in_valid && ring_cycle <= ring_reset_edge + 4)
+      ring_probe_seen[for_this_node(ring_in_data)][ring_cycle - ring_reset_edge - 1]++;
     ring_prev_valid = ring_in_valid && ring_rst_n;
     ring_prev_data = ring_in_data;
 
-    // pop_front of a packed struct returns zero in this simulator, so index and delete
-    if (ring_send.size() > 0) begin
+    // probes fill the idle slots in reset and in the first three edges after it, so that the node samples
+    // one in each of the four edges it must drop; their kind alternates by edge and by reset
+    if (ring_probe_enable && (!ring_rst_n || ring_cycle <= ring_reset_edge + 3) &&
+        (ring_send.size() == 0 || !ring_send[0].valid)) begin
+      if (ring_send.size() > 0)
+        ring_send.delete(0);
+      if (ring_rst_n ? ring_probe_phase ^ ring_cycle[0] ^ ring_reset_edge[0] : ring_probe_phase)
+        slot = ring_slot(1'b1, ring_request(1'($urandom()), REG_DISPATCH_LIMIT, $urandom()));
+      else
+        slot = ring_slot(1'b1, ring_other_message());
+    end else if (ring_send.size() > 0) begin
+      // pop_front of a packed struct returns zero in this simulator, so index and delete
       slot = ring_send[0];
       ring_send.delete(0);
     end else
@@ -903,6 +998,7 @@ module ppe_tb;
 
   task automatic ring_reset_assert();
     ring_rst_n = 1'b0;
+    ring_probe_phase = !ring_probe_phase;
     ring_send.delete();
     ring_post(EVENT_LOST, '0);
     #0.001;
@@ -1159,7 +1255,78 @@ module ppe_tb;
     wait_drained();
     if (limit_results == 0 || limit_results == int'(headers.size()))
       fail($sformatf("testbench: %0d of %0d packets reached the step limit", limit_results, headers.size()));
+
+    extract_sweep();
+    window_sweep();
     check_counters();
+  endtask
+
+  // headers steered to one engine at a time
+  task automatic send_to_engine(int engine, header_t headers[$], logic [15:0] mark);
+    set_enable(8'(1 << engine));
+    foreach (headers[i])
+      queue_header(headers[i], {mark, 8'(i), 8'(engine)});
+    while (source_queue.size() > 0 || source_beat != 0)
+      @(negedge pkt_clk);
+  endtask
+
+  // a header and its complement through every engine, each against a program built from it
+  task automatic extract_sweep();
+    header_t pattern;
+    header_t header;
+    header_t headers[$];
+    ppe_program sweep;
+    ppe_packet_model packet;
+    int passed;
+
+    pattern = random_header();
+    passed = code_counts[CODE_SWEEP_PASS];
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      header = (polarity != 0) ? ~pattern : pattern;
+      sweep = extract_sweep_program(header);
+      packet = trace_packet(header, 0, sweep, table_function);
+      if (packet.end_code != CODE_SWEEP_PASS || packet.issued != EXTRACT_WORDS - 1)
+        fail($sformatf("testbench: extract sweep ends with code %h after %0d instructions", packet.end_code,
+                       packet.issued));
+      wait_drained();
+      load_program(sweep, EXTRACT_WORDS, 8'hFF);
+      active_program = sweep;
+      headers = '{header};
+      for (int engine = 0; engine < NUM_ENGINES; engine++)
+        send_to_engine(engine, headers, {8'h5E, 8'(polarity)});
+      wait_drained();
+    end
+    if (code_counts[CODE_SWEEP_PASS] - passed != 2 * NUM_ENGINES)
+      fail($sformatf("%0d of %0d extract sweeps passed", code_counts[CODE_SWEEP_PASS] - passed, 2 * NUM_ENGINES));
+    set_enable(8'hFF);
+  endtask
+
+  // every window base in every engine
+  task automatic window_sweep();
+    header_t headers[$];
+    ppe_program sweep;
+    ppe_packet_model packet;
+
+    sweep = window_sweep_program();
+    wait_drained();
+    load_program(sweep, WINDOW_WORDS, 8'hFF);
+    active_program = sweep;
+    source_gap_max = 0;
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      headers.delete();
+      for (int base = 0; base <= MAX_BASE; base += 4)
+        headers.push_back(window_sweep_header(base));
+      headers.shuffle();
+      foreach (headers[i]) begin
+        packet = trace_packet(headers[i], 0, sweep, table_function);
+        if (packet.end_code != CODE_SWEEP_PASS || packet.regs[6] != 16'(headers[i][15:8]) || packet.lookups != 4)
+          fail($sformatf("testbench: window sweep to base %0d ends with code %h, base %0d and %0d lookups",
+                         headers[i][15:8], packet.end_code, packet.regs[6], packet.lookups));
+      end
+      send_to_engine(engine, headers, 16'h3B00);
+    end
+    wait_drained();
+    set_enable(8'hFF);
   endtask
 
   task automatic test_pkt_reset();
@@ -1244,7 +1411,44 @@ module ppe_tb;
     for (int i = 0; i < 300; i++)
       queue_header(traffic_header(), $urandom());
     wait_drained();
+
+    stray_traffic();
     check_counters();
+  endtask
+
+  // stray responses in traffic, to contexts past their lookup and to contexts that do not exist
+  task automatic stray_traffic();
+    ppe_program strays;
+    header_t header;
+    ppe_packet_model packet;
+    int fewest;
+
+    strays = stray_program();
+    load_program(strays, STRAY_WORDS, 8'hFF);
+    active_program = strays;
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    sink_ready_percent = 90;
+    stray_percent = 100;
+    for (int i = 0; i < 120; i++) begin
+      header = random_header();
+      packet = trace_packet(header, 0, strays, table_function);
+      if (packet.issued != STEP_LIMIT || packet.lookups != 1)
+        fail($sformatf("testbench: stray packet issues %0d instructions and %0d lookups", packet.issued,
+                       packet.lookups));
+      queue_header(header, $urandom());
+    end
+    wait_drained();
+    stray_percent = 0;
+
+    fewest = stray_live[0] + stray_live[1];
+    for (int t = 0; t < 64; t++)
+      if (int'(t[2:0]) < NUM_CONTEXTS && stray_by_tag[t] < fewest)
+        fewest = stray_by_tag[t];
+    $display("stray responses: %0d and %0d to contexts past their lookup, at least %0d each, %0d and %0d to %s",
+             stray_live[0], stray_live[1], fewest, stray_absent[0], stray_absent[1], "absent contexts");
+    if (fewest == 0 || stray_live[0] == 0 || stray_live[1] == 0)
+      fail($sformatf("testbench: some context got only %0d stray responses while past its lookup", fewest));
   endtask
 
   bit traffic_running;
@@ -1268,6 +1472,7 @@ module ppe_tb;
 
     load_reference(8'hFF, PREFIX_WORDS);
     set_enable(8'hF7);
+    ring_probe_enable = 1'b1;
     sink_ready_percent = 85;
     traffic_running = 1'b1;
     accepted_in_reset = 0;
@@ -1408,6 +1613,7 @@ module ppe_tb;
 
     load_reference(8'hFF, PREFIX_WORDS);
     sink_ready_percent = 90;
+    ring_probe_enable = 1'b1;
 
     // each reset alone and both together at their minimum lengths, from random states
     start_random_state();
@@ -1655,6 +1861,7 @@ module ppe_tb;
 
   task automatic test_passthru();
     sink_ready_percent = 100;
+    ring_probe_enable = 1'b1;
     wait_pkt(100);
     somewhere_in_pkt_cycle();
     pkt_reset_pulse(PKT_RESET_PKT_EDGES + 5, PKT_RESET_RING_EDGES);
@@ -1665,6 +1872,16 @@ module ppe_tb;
     wait_pkt(200);
     ring_read_expect(REG_ID, ID_VALUE);
   endtask
+
+  function automatic void check_ring_probe();
+    $display("messages sampled in edges 1 to 4 after a ring reset: requests %p, others %p", ring_probe_seen[1],
+             ring_probe_seen[0]);
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < 4; i++)
+        if (ring_probe_seen[k][i] == 0)
+          fail($sformatf("testbench: no %s sampled in edge %0d after a ring reset",
+                         k != 0 ? "request for this node" : "message for another node", i + 1));
+  endfunction
 
   // run selection
   initial begin : main
@@ -1707,9 +1924,13 @@ module ppe_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
+    if (ring_probe_enable)
+      check_ring_probe();
 
     $display("%s: %0d results checked, %0d busy replies, lookups by engine %p", test_name, results_seen,
              ring_busy_replies, lookups_by_engine);
+    $display("first hdr_ready after a packet reset: edge %0d to %0d after release", ready_edges_min,
+             ready_edges_max);
     if (errors == 0)
       $display("BENCH PASS");
     else
