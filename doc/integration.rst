@@ -130,4 +130,4 @@ belongs to the chip. The power estimate of the Design specification chapter, sec
 Status
 ------
 
-The physical views are not yet built. No view in this chapter exists yet, and no figure in it comes from a run.
+Both levels are placed. The routed databases, GDS, SPEF and the engine's routed Liberty views are not built yet, so no view in this chapter exists in its final form, and no figure in it comes from a routed run.

@@ -102,16 +102,16 @@ Project scripts
 
    * - Script
      - What it checks
-   * - Scan shift simulation
+   * - Scan shift simulation (scripts/scan_shift.sh)
      - Shifts a pattern through every chain in the shift mode at 100 MHz, allowing for each chain's inversion, and
        checks each chain's length.
-   * - Four-state simulation
+   * - Four-state simulation (scripts/fourstate.sh)
      - Simulates the cluster in Icarus from an unknown state through both resets, and fails if any control output is
        unknown after reset.
    * - Flat timing
      - Links the cluster's routed netlist with its eight engines and their parasitics in sta, and times setup and hold
        across the boundary at both corners in both modes.
-   * - Floorplan check
+   * - Floorplan check (scripts/check_floorplan.tcl)
      - Holds the placed design and the flow's settings to the floorplan and scan targets in CI: utilization,
        keep-outs, pin sides, macro orientation, routing layers, chain count and chain length.
 
@@ -120,4 +120,12 @@ Each script must be seen to fail once on a bad input before it is relied on, and
 Status
 ------
 
-None of the runs, checks or scripts above has been run yet.
+All ten bench runs pass under sign-off at both levels. Mutants pass at the top (five survivors) and miss the bar at
+the engine, 25 of 30 caught against 26, with eight survivors that are listed in the pending list and get better
+tests. Coverage, gate-level simulation, equivalence and crossings have not been run. The four-state simulation passes
+(5,045 checks) and fails on its faulty RTL. The scan shift simulation passes on the placed engine (10 chains) and
+the placed top (9 chains) and fails on its three broken netlists. The floorplan check passes on the placed engine and
+fails on its bad input. Flat timing is not written yet, since nothing is routed.
+
+Icarus does not evaluate the RTL's concurrent assertions, so the four-state run checks the outputs only. The scan
+shift simulation is zero-delay on placed netlists, and shift timing is left to the timing analysis of the shift mode.
