@@ -1160,6 +1160,11 @@ module ppe_tb;
     done = 1'b0;
     fork
       begin
+        // the first hold outlasts 256 headers in flight, so the source is always held back
+        sink_force_low = 1'b1;
+        wait_pkt(1500);
+        sink_force_low = 1'b0;
+        wait_pkt(random_range(100, 400));
         while (!done) begin
           sink_force_low = 1'b1;
           wait_pkt(random_range(300, 800));
