@@ -73,6 +73,9 @@ no credit pulses, and credit pulses and responses that arrive while the packet d
 table is expected to share the packet reset and to discard every request issued before it. A response that names a
 context with no outstanding lookup is dropped.
 
+The packet domain leaves reset together, at the seventh pkt_clk rising edge after pkt_rst_n rises, and hdr_ready
+can first be high one register later (at the ninth edge in this design). No earlier edge may show it high.
+
 The ingress buffer is not assumed to be reset. If it offers the second beat of a header after the reset, that beat is
 discarded (see Header stream).
 
@@ -245,6 +248,9 @@ a credit counter that starts at 32, falls by one for each request and rises by o
 sent on a port without credit. A response returns on the port that carried its request, in any order and with a latency
 of 20 to 40 cycles in the reference workload. Each context has at most one lookup outstanding, so a tag is never
 outstanding twice. A credit pulse that would take a counter above 32 is ignored.
+
+The table returns a response only for a request that it has received. A response whose tag names a context that the
+engine does not have (5 to 7) is dropped, as is one for a context with no lookup outstanding.
 
 When both ports return a response in the same cycle, both are delivered in that cycle, to the same engine or to two. If
 both name the same context, the tbl0 response is taken and the tbl1 response is dropped.
