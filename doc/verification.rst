@@ -120,9 +120,16 @@ Each script must be seen to fail once on a bad input before it is relied on, and
 Status
 ------
 
-All ten bench runs pass under sign-off at both levels. Mutants pass at the top (five survivors) and miss the bar at
-the engine, 25 of 30 caught against 26, with eight survivors that are listed in the pending list and get better
-tests. Coverage, gate-level simulation, equivalence and crossings have not been run. The four-state simulation passes
+All ten bench runs pass under sign-off at both levels. Mutants pass at both levels. At the top 29 of 30 and 20 of 20
+in control logic are caught; the survivor inverts the clock of one key register's gate, which moves a write by half a
+cycle and is not visible at the ports in a zero-delay simulation. At the engine five survive: the reset of the result
+valid register (the collector ignores the result chain outside its capture cycle), bit 13 of the compare's match
+term, the round-robin pointers of the lookup port and the window loader (fairness only), and the top bit of the step
+count (no run yet ends a packet normally after 128 to 254 instructions). They are the next tests to write.
+
+The RTL's assertions can fire before the first reset has reached their own reset term when the simulator starts
+from random register values, so the bench is run with zero start values; sign-off's gate-level runs carry no
+assertions. Coverage, gate-level simulation, equivalence and crossings have not been run. The four-state simulation passes
 (5,045 checks) and fails on its faulty RTL. The scan shift simulation passes on the placed engine (10 chains) and
 the placed top (9 chains) and fails on its three broken netlists. The floorplan check passes on the placed engine and
 fails on its bad input. Flat timing is not written yet, since nothing is routed.

@@ -100,6 +100,7 @@ the stage reaches them.
      - not run
      - 4,995.2
 
-Sign-off runs of the function group at the commit that adds this table: at both levels lock, design and bench pass
-(the workload run gives bench_header_interval_cycles 2.43). Mutants pass at the top (5 survivors) and fail at the
-engine, 25 of 30 caught against 26 (8 survivors, listed in signoff/pending).
+Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
+bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages
+in the reset window and the extract and window sweeps: 29 of 30 and 20 of 20 at the top, and at the engine five
+survivors remain, which verification lists. Before those tests the engine caught 25 of 30 against the bar of 26.

@@ -31,7 +31,7 @@ The design is not signed off. It is placed at both levels; the clock trees, rout
 | Routing layers | engine M6, top M7 | not routed | |
 | Static IR drop | 0.5% engine, 2.5% top | not run | |
 | Setup and hold, extracted, both modes | met at SS and FF | not run | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants pass at the top and miss at the engine (25 of 30) | signoff runs listed in runs/index.rst |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; nothing else has run | signoff runs listed in runs/index.rst |
 
 Figures from placement rest on estimated wires and ideal clocks, and every figure that involves the fakeram
 macros rests on their typical-only timing views, so these are estimates.
