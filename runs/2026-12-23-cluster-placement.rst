@@ -48,10 +48,30 @@ The two columns come from different engine views, since the engine was placed ag
 Global route
 ------------
 
-A global route of the one-pass placement (flow/ppe_cluster/route_estimate.tcl) ended with no overflow on any layer
-(M2 42.0%, M4 38.8%, M6 30.6%, M7 1.3% used). With its parasitics the table key outputs read ``wns -953.9 ps``
-against ``-119.7`` from the placement estimate, so these wires are much longer or on thinner layers than the
-placement model assumes. This is the first item for the clock-tree and routing pass: the table nets must reach their
-pins on M7 over engines 1 and 2 with their last driver at the spine edge.
+A global route of each placement (flow/ppe_cluster/route_estimate.tcl) ended with no overflow on any layer (M2 41.4%,
+M4 38.9%, M6 30.5%, M7 1.4% used on the two-pass placement), which covers the channel and spine capacity of the
+floorplan. With global-route parasitics the table ports are far from met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One repair pass
+     - Two repair passes
+   * - WNS, placement estimate (ps)
+     - -119.7
+     - -23.2
+   * - WNS, global-route parasitics (ps)
+     - -953.9
+     - -545.2
+   * - Failing endpoints, global-route parasitics
+     - 76
+     - 311
+
+The worst endpoints are ``tbl1_req_key[60]`` (1,020 ps against 475), ``tbl0_req_valid`` and the key registers'
+inputs, so the table wires are much longer or on thinner layers than the placement model assumes, and the key
+steering into the request registers is also slow once its wires are real. This is the first item for the clock-tree
+and routing pass: the table nets must reach their pins on M7 over engines 1 and 2, with their last driver at the
+spine edge under the pins.
 
 Not run: the clock trees, hold, routing, and timing with extracted parasitics.

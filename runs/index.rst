@@ -99,6 +99,15 @@ the stage reaches them.
      - not run
      - not run
      - 4,995.2
+   * - Cluster, global route of that placement
+     - ppe_cluster
+     - global route
+     - -545.2 (global-route parasitics)
+     - -13,546.4
+     - not run
+     - 0
+     - not run
+     - 4,995.2
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

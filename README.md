@@ -15,7 +15,7 @@ The design is not signed off. It is placed at both levels; the clock trees, rout
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Packet clock at SS, placed engine | 1.120 ns, WNS no worse than -56 ps at placement | WNS +5.3 ps, TNS 0 | place stage, build of the commit that adds this table |
-| Packet clock at SS, placed top | 1.120 ns, WNS no worse than -56 ps at placement | WNS -23.2 ps, TNS -33.3 ps | same; runs/2026-12-23-cluster-placement.rst |
+| Packet clock at SS, placed top | 1.120 ns, WNS no worse than -56 ps at placement | WNS -23.2 ps, TNS -33.3 ps; with global-route parasitics -545.2 ps on the table ports | same; runs/2026-12-23-cluster-placement.rst |
 | Issue select reserve | at least 200 ps | 295.9 ps | scripts/reserve_slack.tcl, engine place database |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl, cluster place database |
 | Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run, commit 2bb8719 |
