@@ -14,11 +14,11 @@ The design is not signed off. It is placed at both levels; the clock trees, rout
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Packet clock at SS, placed engine | 1.120 ns, WNS no worse than -56 ps at placement | WNS +5.3 ps, TNS 0 | place stage, build of the commit that adds this table |
-| Packet clock at SS, placed top | 1.120 ns, WNS no worse than -56 ps at placement | WNS -23.2 ps, TNS -33.3 ps; with global-route parasitics -545.2 ps on the table ports | same; runs/2026-12-23-cluster-placement.rst |
-| Issue select reserve | at least 200 ps | 295.9 ps | scripts/reserve_slack.tcl, engine place database |
-| Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl, cluster place database |
-| Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run, commit 2bb8719 |
+| Packet clock at SS, placed engine | 1.120 ns, WNS no worse than -56 ps at placement | WNS +5.3 ps, TNS 0 | place stage at commit 005929b; runs/excerpts |
+| Packet clock at SS, placed top | 1.120 ns, WNS no worse than -56 ps at placement | WNS -23.2 ps, TNS -33.3 ps; with global-route parasitics -545.2 ps on the table ports | place stage at commit 005929b; runs/2026-12-23-cluster-placement.rst |
+| Issue select reserve | at least 200 ps | 295.9 ps | scripts/reserve_slack.tcl on the engine placed at 005929b |
+| Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
+| Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run at 2bb8719 and again in CI |
 | Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.41, 2.87, 2.50 cycles at 3, 4, 5) | runs/2026-12-23-sizing.rst |
 | Cells per engine | about 26,000 | 22,357 synthesized, 22,221 placed | synthesis and place reports |
 | Top cells | about 18,000 | 19,077 synthesized, 30,845 placed | synthesis and place reports |
@@ -31,7 +31,12 @@ The design is not signed off. It is placed at both levels; the clock trees, rout
 | Routing layers | engine M6, top M7 | not routed | |
 | Static IR drop | 0.5% engine, 2.5% top | not run | |
 | Setup and hold, extracted, both modes | met at SS and FF | not run | |
+| Own checks | pass, and fail on a bad input | four-state reset simulation, scan shift simulation of both placed levels and the floorplan check pass | scripts/fourstate.sh, scripts/scan_shift.sh, scripts/check_floorplan.tcl at 005929b |
 | Sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; nothing else has run | signoff runs listed in runs/index.rst |
+
+The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
+specification's estimates of 26,000 and 18,000. Sign-off allows 1.5 times that figure after synthesis, so its size
+check is looser than the specification; the table above holds the design to the specification's figures.
 
 Figures from placement rest on estimated wires and ideal clocks, and every figure that involves the fakeram
 macros rests on their typical-only timing views, so these are estimates.
