@@ -2,9 +2,17 @@ source flow/lib/stage.tcl
 set corner $::env(CORNER)
 set stage $::env(VIEW_STAGE)
 load_stage $stage $corner
+
+# a view taken after the tree carries its latency, and one of the routed database its extracted wires
+set ::clock_tree_built [expr {$stage in {cts global_route route final}}]
 read_sdc constraints/$::env(BLOCK)/views.sdc
 set_kit_rc
-estimate_parasitics -placement
+if {$stage in {route final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $out/views
 set suffix [string tolower $corner]

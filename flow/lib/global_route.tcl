@@ -1,0 +1,60 @@
+source flow/lib/stage.tcl
+source flow/lib/corners.tcl
+source flow/$::env(BLOCK)/clock.tcl
+source flow/$::env(BLOCK)/route.tcl
+load_corners cts
+set_kit_rc
+estimate_parasitics -placement
+read_built_constraints func
+free_scan_enable
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+dont_use_cells
+
+# the route runs to the end even when congested, so that the map shows where; the stage then stops on overflow
+set congestion $out/reports/global_route_congestion.rpt
+file delete $congestion
+pin_access -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $congestion
+congestion_picture global_route_congestion
+set overflow 0
+set congested 0
+if {[file exists $congestion]} {
+  foreach line [split [read [open $congestion]] "\n"] {
+    if {[regexp {overflow:\s*(\d+)} $line -> count]} {
+      incr overflow $count
+      incr congested
+    }
+  }
+}
+write_report global_route_overflow.txt [format "global route overflow %d in %d congested gcells\n" $overflow $congested]
+
+estimate_parasitics -global_routing
+write_report global_route_timing_before.txt [corner_report "global route before repair"]
+if {$overflow} {
+  error "global route left an overflow of $overflow, see $congestion"
+}
+
+# repair with the routed wires, then route the changed nets again
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+allow_hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set mended [mend_hold $hold_margin $hold_delay_cells global_routing]
+write_report global_route_hold_mend.txt "delay cells on paths that hold repair left: $mended\n"
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_report global_route_timing.txt [corner_report "global route after repair"]
+write_report global_route_clocks.txt [clock_report "global route"]
+write_report global_route_area.txt [area_report "global route"]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $out/reports/global_route_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $out/reports/global_route_hold_paths.txt
+save_stage global_route
