@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BLOCK ?= ppe_engine
 # every stage's result depends on its thread count, which is pinned for each level and recorded in the stamps
 ifeq ($(BLOCK),ppe_engine)
-THREADS ?= 8
+THREADS ?= 12
 else
 THREADS ?= 4
 endif
@@ -138,7 +138,7 @@ $(BUILD)/views/$(BLOCK).lef: $(BUILD)/views.stamp
 
 ifeq ($(BLOCK),ppe_cluster)
 $(ENGINE_VIEWS) &: FORCE
-	$(MAKE) BLOCK=ppe_engine BUILD=build/ppe_engine THREADS=8 views
+	$(MAKE) BLOCK=ppe_engine BUILD=build/ppe_engine THREADS=12 views
 endif
 
 ci-place: $(BUILD)/place.odb

@@ -240,3 +240,15 @@ proc global_route_layers {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# Each threshold flavor has its own implant, and the filler beside a cell must carry the same one, so every flavor's
+# fillers are offered.
+proc fill_rows {} {
+  set masters {}
+  foreach name $::fill_masters {
+    foreach flavor $::flavors {
+      lappend masters ${name}_[kit_tag $flavor]
+    }
+  }
+  filler_placement $masters
+}

@@ -39,7 +39,9 @@ remove_fillers
 set before [net_pins]
 global_route_layers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# Setup is mended by sizing and threshold swaps only, which keep every wire, so the extracted parasitics stay
+# true. A buffer's new nets would be timed without wires until they are extracted again.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -64,11 +66,7 @@ if {$changed} {
   detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
   append text [format "  router violations  %d\n" [drt::detailed_route_num_drvs]]
 }
-set masters {}
-foreach name $fill_masters {
-  lappend masters ${name}_[primary_tag]
-}
-filler_placement $masters
+fill_rows
 global_connect
 check_placement -verbose
 write_report eco_summary.txt $text

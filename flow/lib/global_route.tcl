@@ -11,6 +11,15 @@ free_scan_enable
 global_route_layers
 dont_use_cells
 
+# The tree builder gives its trunk nets double spacing. With those rules the global router stopped at once on the
+# engine (GRT-0229, a usage of 2610 on one edge beside the west header bank), and without them it routed with no
+# overflow. The rule changes no width, only spacing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # the route runs to the end even when congested, so that the map shows where; the stage then stops on overflow
 set congestion $out/reports/global_route_congestion.rpt
 file delete $congestion

@@ -12,16 +12,13 @@ if {![grt::have_routes]} {
 
 detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
+save_stage route_wires
 
 # the kit's technology has no antenna rules, so this only confirms that nothing is found
 set antennas [check_antennas -report_file $out/reports/route_antennas.txt]
 
 # fill every gap in the rows
-set masters {}
-foreach name $fill_masters {
-  lappend masters ${name}_[primary_tag]
-}
-filler_placement $masters
+fill_rows
 global_connect
 check_placement -verbose
 

@@ -1,5 +1,7 @@
 # global routing
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+# M2 carries the rails and reaches every cell pin, and most first-pass router violations were on M2, so the global
+# route leaves it more room
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
 
 # detailed routing and fill
 set bottom_layer M2

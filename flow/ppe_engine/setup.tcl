@@ -51,6 +51,6 @@ set scan_chains 10
 set scan_max_length 800
 
 # placement
-# The cells fill about a third of the room beside the macros. Packed at 0.62 the middle did not route, and the
-# routability mode inflated them by 78% and diverged.
-set place_density 0.50
+# The cells fill about a third of the room beside the macros. At 0.50 the write data of the header banks took
+# long detours, and the routability mode inflated the cells by 78% and diverged.
+set place_density 0.60
