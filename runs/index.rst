@@ -162,6 +162,24 @@ the stage reaches them.
      - not recorded
      - not run
      - not recorded
+   * - Engine, density 0.60, M2 held back, no trunk spacing rules, ECO (:doc:`2026-12-24-engine-routed`)
+     - ppe_engine
+     - final, extracted, GDS and views
+     - -25.9
+     - -245.6
+     - -18.6 at FF
+     - 0
+     - 0 (router)
+     - 4,707.9, 25,807 cells
+   * - Top on the routed engine views (:doc:`2026-12-24-cluster-gr-final-views`)
+     - ppe_cluster
+     - global route, stopped on overflow after repair
+     - -213.4 before repair (global-route parasitics)
+     - -11,478.5
+     - -54.3 at FF before repair
+     - 11 in 10 gcells after repair
+     - not run
+     - not recorded
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

@@ -22,57 +22,50 @@ free_scan_enable
 read_extracted
 write_report eco_timing_before.txt [corner_report "routed, before the ECO"]
 
-# every net with its pins and their places, to find the wires that the repair makes stale
-proc net_pins {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
-
 remove_fillers
-set before [net_pins]
 global_route_layers
 global_route -start_incremental
 # Setup is mended by sizing and threshold swaps only, which keep every wire, so the extracted parasitics stay
 # true. A buffer's new nets would be timed without wires until they are extracted again.
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# The margin covers the change that routing every net again brings.
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin
+# The paths that hold repair leaves take delay cells chosen on the extracted wires. Later passes, which see only
+# what the first one left, time the new cells on placement estimates, and the extracted wires are read again after.
+set mended [mend_hold $hold_margin $hold_delay_cells placement]
+read_extracted
 detailed_placement
-set changed 0
-set block [ord::get_db_block]
-dict for {name pins} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
+write_report eco_timing_repair.txt [corner_report "ECO repair, extracted wires of the route"]
+
+# The router took the routed nets for unrouted ones beside their own old wires (463,655 violations, then a crash in
+# checkConnectivity), so every wire is routed again from the updated guides.
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
-  incr changed
 }
 global_connect
 global_route -end_incremental
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 
+detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations [drt::detailed_route_num_drvs]
 set text "ECO on the routed database\n"
-append text [format "  nets rerouted  %d\n" $changed]
-if {$changed} {
-  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-  append text [format "  router violations  %d\n" [drt::detailed_route_num_drvs]]
-}
+append text [format "  delay cells on paths that hold repair left  %d\n" $mended]
+append text [format "  nets routed again   %d\n" $destroyed]
+append text [format "  router violations   %d\n" $violations]
 fill_rows
 global_connect
 check_placement -verbose
 write_report eco_summary.txt $text
 write_report eco_area.txt [area_report "ECO"]
-if {$changed && [drt::detailed_route_num_drvs]} {
+if {$violations} {
   save_stage eco_failed
-  error "the ECO route left [drt::detailed_route_num_drvs] violations, see $out/reports/eco_drc.rpt"
+  error "the ECO route left $violations violations, see $out/reports/eco_drc.rpt"
 }
 save_stage eco

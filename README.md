@@ -8,10 +8,11 @@ and parses five packets at once, yielding while a context waits on a table looku
 
 ![Placed engine: header banks west and east near the south pin edge, instruction memory north](runs/ppe_engine_place.png)
 
-The design is not signed off. Both levels are placed and have clock trees. The engine's global route has no
-overflow but misses setup on the header banks' write data, and its detailed route has not converged yet. The top's
-global route ends with no overflow after nine extra rounds, but the repair that follows it did not finish. No level
-has a routed database, GDS or full sign-off run.
+The design is not signed off. The engine is routed with no router violation, extracted, streamed to GDS and has
+its LEF and Liberty views (runs/2026-12-24-engine-routed.rst). It misses setup by 25.9 ps and hold by 18.6 ps on
+header input ports, and no sign-off run has been made on it yet. The top, rebuilt on those views, stops at global
+route with an overflow of 11 tracks after repair (runs/2026-12-24-cluster-gr-final-views.rst), so it has no routed
+database, GDS or full sign-off run.
 
 The RTL is frozen at commit 98b0fb1. From then on an RTL change needs a reason from a report, a review or a failing
 test. At freeze the engine holds 25,335 standard cells of 4,693.0 um2, 2,564 tap cells of 74.8 um2 and three
@@ -22,24 +23,24 @@ and a die of 144.720 x 144.720 um, which flow/ppe_engine/setup.tcl now fixes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Packet clock at SS, engine | 1.120 ns, met after extraction | placement +3.2 ps; clock tree +2.9 ps; global route -352.6 ps after repair (bank write data) | stages at 98b0fb1; runs/2026-12-24-engine-route.rst |
-| Hold at FF, engine | met after extraction | clock tree -4.2 ps; global route -56.9 ps | stages at 98b0fb1 |
+| Packet clock at SS, engine | 1.120 ns, met after extraction | final, extracted -25.9 ps (header input ports); placement +7.2 ps, clock tree +0.8 ps, global route -62.8 ps | make finish views at d70ca20 and the ECO stage of the next commit; runs/2026-12-24-engine-routed.rst |
+| Hold at FF, engine | met after extraction | final, extracted -18.6 ps (15 endpoints, input ports and header scan inputs) | same run |
 | Packet clock at SS, top | 1.120 ns, met after extraction | placement with global-route parasitics -28.4 ps; clock tree (placed engine views) -51.7 ps | runs/2026-12-24-cluster-route.rst |
 | Issue select reserve | at least 200 ps | 260.5 ps | scripts/reserve_slack.tcl on the engine placed at 98b0fb1 |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
 | Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run at 2bb8719 and again in CI |
 | Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.41, 2.87, 2.50 cycles at 3, 4, 5) | runs/2026-12-23-sizing.rst |
-| Cells per engine | about 26,000 | 21,553 placed, 25,335 at global route | place and global route reports at 98b0fb1 |
+| Cells per engine | about 26,000 | 22,356 placed, 25,807 routed | final area report of the engine run above |
 | Top cells | about 18,000 | 19,077 synthesized, 42,091 after the clock tree and hold repair | runs/2026-12-24-cluster-route.rst |
 | Cells in total | about 226,000 | 244,771 (8 x 25,335 at global route + 42,091 after the top's clock tree) | the reports above |
 | SRAM macros | 24 | 24 (3 an engine) | synthesis |
-| Engine utilization | 46% on the routed database | 45.7% at global route | global route report at 98b0fb1 |
+| Engine utilization | 46% on the routed database | 45.8% | final area report of the engine run above |
 | Channels between engines | at most 12 um | 10.368 um | cluster floorplan |
-| SLVT share | at most 25% a level | engine 1.2% at global route, top 3.0% at placement | area reports |
+| SLVT share | at most 25% a level | engine 1.0% routed, top 3.0% at placement | area reports |
 | Scan chains | at most 800 flops, 10 an engine | engine 10 of 694 or 695, top 8 of 782 or 783 and 1 of 152 | place reports |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | sign-off function runs at 21a2792, and in CI |
 | Mutants | 26 of 30 and 14 of 20 | engine 28 and 19, top 29 and 20 | sign-off function runs at 21a2792, and in CI |
-| Routing layers | engine M6, top M7 | not routed | |
+| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top not routed | engine run above |
 | Static IR drop | 0.5% engine, 2.5% top | not run | |
 | Setup and hold, extracted, both modes | met at SS and FF | not run | |
 | Own checks | pass, and fail on a bad input | four-state reset simulation, scan shift simulation and floorplan check pass; flat timing has run on estimated parasitics only | scripts/ and Makefile targets; doc/verification.rst |
@@ -69,6 +70,8 @@ typical-only timing views, so these are estimates.
 ![Placement density of the top](runs/ppe_cluster_place.png)
 
 ![Global-route congestion of the engine, blue empty to red full](runs/ppe_engine_global_route_congestion.png)
+
+![Routed engine](runs/ppe_engine_route.png)
 
 ## Repository
 
@@ -103,5 +106,5 @@ sign-off and is not part of this repository.
 | `scripts/size_contexts.sh` | trial synthesis and workload run at 3, 4 and 5 contexts |
 
 `build/` may be a link to a scratch folder. Each stage saves its database there and runs again only when the content
-of its inputs changes. Each level pins its thread count (8 for the engine, 4 for the top), which the stamps record.
+of its inputs changes. Each level pins its thread count (12 for the engine, 4 for the top), which the stamps record.
 The global route stage draws its congestion map with `convert`.
