@@ -27,8 +27,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # partition ports
 # every engine port is registered at its pin, so the top keeps most of the cycle
+# The top delivers every functional input at least 60 ps after the engine's mean clock arrival, and its hold repair
+# adds what a short path lacks, once for the eight engines on a shared net such as the header bus.
 set outside [at_mean_arrival pkt_clk]
 set_input_delay {*}$outside -max 850 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 60 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 850 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -28,13 +28,15 @@ global_route -start_incremental
 # Setup is mended by sizing and threshold swaps only, which keep every wire, so the extracted parasitics stay
 # true. A buffer's new nets would be timed without wires until they are extracted again.
 # The margin covers the change that routing every net again brings.
-# Routed detours leave a few nets over the slew limit, which repair fixes by sizing their drivers or buffering.
-repair_design
 # Hold buffers keep their cells, since a faster flavor bought for setup at SS gives the hold back at FF.
 set hold_buffers [get_cells -quiet hold*]
 set_dont_touch $hold_buffers
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_touch $hold_buffers
+
+# Routed detours leave a few nets over the slew limit. Repair comes after the sizing, whose changed pins it would
+# otherwise time on stale extracted wires, and keeps a margin for the route that follows.
+repair_design -slew_margin 15 -cap_margin 10
 set port_buffers [port_hold $hold_margin $port_hold_cell placement]
 read_extracted
 allow_hold_cells

@@ -15,7 +15,9 @@ set utilization_tolerance 0.05
 set growth_allowance 0.15
 set core_margin 1.08
 set macro_halo 2.16
-set macro_pin_keepout 5.4
+# The rows beside the banks' pin edges start 4.5 um out, just before an M5 strap pair. At 5.4 um the first 4.6 um of
+# each row beside the west bank had rails with no via up to a strap, and two clock buffers there dropped VSS by 0.76%.
+set macro_pin_keepout 4.5
 set port_band 17.28
 set port_fence_depth 8.64
 set port_fence_width 21.6
