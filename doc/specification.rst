@@ -320,6 +320,34 @@ engine's pin edge and is timed flat across the hierarchy. Requests, grants and s
 are one-cycle pulses, and the granting side keeps the pending state, so a pulse that crosses the pin registers is acted
 on exactly once.
 
+The engine's own constraints split each such path at the pin. Both count from the engine's mean clock arrival at its
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Engine ports
+     - Maximum external delay
+     - Minimum external delay
+   * - Functional inputs
+     - 850 ps
+     - 60 ps
+   * - scan_en, scan_in
+     - 850 ps (4 ns in shift)
+     - 0
+   * - Outputs
+     - 850 ps (4 ns in shift)
+     - 0
+
+The top keeps 850 ps because its paths cross up to 300 um of spine, while inside the engine each input meets its
+register after a pin buffer. The 60 ps minimum is the top's to meet. Hold at a pin register inside the engine needs
+about 40 ps at FF beyond the mean, and with a minimum of 0 the engine bought it with delay cells that cost up to
+170 ps at SS in the same 240 ps window that setup needs (the first two full sign-off runs of the engine). Most of the
+top's paths to the engine pins are long enough on their own. Where one is not, the top's hold repair adds the delay
+against the engine's timing view, and on the header bus, which all eight engines share, it adds it once instead of
+eight times.
+
 Floorplan
 ---------
 
@@ -330,7 +358,7 @@ Floorplan
           |    E0    |    |    E1    |    |    E2    |    |    E3    |  R0
           |          |    |          |    |          |    |          |
           +---pins---+    +---pins---+    +---pins---+    +---pins---+
-   west   |                       spine, 90 um                       |  east
+   west   |                       spine, 124 um                      |  east
    hdr_*  |  dispatch          table arbiter, ring node       collect |  res_*
    pt_in_*|  pt stage 1              pt stage 2            pt stage 3 |  pt_out_*
           +---pins---+    +---pins---+    +---pins---+    +---pins---+
@@ -370,8 +398,16 @@ The busiest cut of the spine sets its height.
      - about 1,850
 
 M4 (48 nm pitch) and M6 (64 nm pitch) give about 36 tracks per um, 34 after the M6 straps, and 24 per um at 70% use.
-The 1,850 wires then need 77 um, and the spine starts at 90 um. It is resized from the congestion map of the cluster's
-first global route.
+The 1,850 wires then need 77 um, and the spine started at 90.72 um. At that height the global route fitted only when
+it held back 15% of every layer, and the detailed router then left 31,570 violations, most of them on M2 among the
+spine's cell pins. The engine's route converges when the global route leaves half of M2 and 30% of M3 to the cell
+pins. That takes about 11 of the 48 horizontal tracks per um that M2, M4 and M6 offer the global route in the spine,
+so the spine is 124.2 um high, which keeps the capacity at the busiest cut with about 10% in hand. The cluster's
+core is then 610.0 x 413.6 um.
+
+The header bus leaves one register per bit for all eight engines. These 555 registers stand in a band 10.8 um wide
+across the middle of the spine, so that no engine pin is more than about 300 um of wire from them. The west pin
+registers then reach the band in a full cycle of their own.
 
 The two table ports carry 414 signals. A 10 um channel offers about 640 vertical tracks on M3, M5 and M7, about 440 at
 70% use, and only 208 M5 pin sites at its mouth, too few for the table signals. The table pins stand on

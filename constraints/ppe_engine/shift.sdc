@@ -28,6 +28,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # ports
 set outside [at_mean_arrival pkt_clk]
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+# the top's wires to the functional inputs are those of the func mode, so they keep its 60 ps minimum
+set_input_delay {*}$outside -min 60 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
