@@ -144,107 +144,156 @@ append text [format "  ungated registers %.1f ps after the gated ones\n" $gap]
 lassign [arrivals $registers] register_mean register_latest
 append text [format "  final: registers mean %.1f ps, latest %.1f ps\n" $register_mean $register_latest]
 
-# Each engine clock pin gets a buffer of its own at the pin, fed from the net on the way to the register leaf nearest
-# to it that brings the engine's registers closest to the top's mean. A candidate is judged by the arrival at its
-# driver and the buffer's delay from the round before, since every trial connection would time the whole design again.
-proc attach_engines {buffer_delays} {
-  global block units macro_clocks registers engine_lead clock_engine_buffer
-  lassign [arrivals $registers] mean latest
-  set text ""
-  set chosen {}
-  foreach item $macro_clocks {
-    lassign $item iterm root
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set leaves {}
-    set nets [list [list $root {}]]
-    while {[llength $nets]} {
-      lassign [lindex $nets 0] net above
-      set nets [lrange $nets 1 end]
-      set loads 0
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set master [[$load getInst] getMaster]
-        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-          incr loads
-        } elseif {[single_input [$load getInst]] && ![string match clkbuf_u_engine* [[$load getInst] getName]]} {
-          lappend nets [list [[[$load getInst] getFirstOutput] getNet] [concat $above [list $net]]]
-        }
-      }
-      if {$loads} {
-        lassign [[net_driver $net] getAvgXY] found x y
-        lappend leaves [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $above]
-      }
-    }
-    if {![llength $leaves]} {
-      error "no register leaf of [$root getName] is left for [[$iterm getInst] getName]"
-    }
-    lassign [lindex [lsort -integer -index 0 $leaves] 0] distance above
-
-    set macro [[$iterm getInst] getName]
-    set delay [dict get $buffer_delays $macro]
-    set best {}
-    foreach candidate $above {
-      if {[$candidate getBTermCount]} continue
-      set driver [net_driver $candidate]
-      set source [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-      set cost [expr {abs($source + $delay + $engine_lead - $mean)}]
-      if {$best eq {} || $cost < [lindex $best 1]} {
-        set best [list $candidate $cost $source]
-      }
-    }
-    if {$best eq {}} {
-      error "no net below the clock port leads to a register leaf for $macro"
-    }
-    lappend chosen $iterm [lindex $best 0] [lindex $best 2] $distance
+# engine clock branch
+# The engines take the clock from a branch of their own, laid out as an H over the spine: a buffer in its middle, one
+# for each half, one for each column of engines and one at each engine's pin, so that every engine sees the same
+# stages and about the same wire. Fed from the register tree's nets by a buffer at each pin alone, the engines'
+# registers were clocked 454 to 700 ps after the port against the top's mean of 537 ps.
+proc branch_buffer {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc branch_net {name driver loads} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach load $loads {
+    $load connect $net
   }
-
-  set pins {}
-  foreach {iterm candidate source distance} $chosen {
-    set macro [[$iterm getInst] getName]
-    set buffer [$block findInst clkbuf_$macro]
-    if {$buffer eq "NULL"} {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_engine_buffer] clkbuf_$macro]
-      $buffer setLocation $pin_x $pin_y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clknet_$macro]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
-    }
-    if {[[$buffer findITerm A] getNet] ne "NULL"} {
-      [$buffer findITerm A] disconnect
-    }
-    [$buffer findITerm A] connect $candidate
-  }
-  estimate_parasitics -placement
-  set measured {}
-  foreach {iterm candidate source distance} $chosen {
-    set macro [[$iterm getInst] getName]
-    set pin [get_pins $macro/[[$iterm getMTerm] getName]]
-    set arrival [get_property $pin arrival_max_rise]
-    lappend pins $pin
-    dict set measured $macro [expr {$arrival - $source}]
-    append text [format "  %s from %s: pin %.1f ps, registers %.1f ps, register leaf %.1f um away\n" $macro \
-      [$candidate getName] $arrival [expr {$arrival + $engine_lead}] [expr {$distance / double($units)}]]
-  }
-  set engine_mean [expr {[lindex [arrivals $pins] 0] + $engine_lead}]
-  return [list $engine_mean $measured $text]
+  return $net
 }
 
-# the first round guesses each engine buffer's delay, the second uses the delay that the first measured
-append text [format "  engine latency from its view (%s): %.1f ps\n" $view_stage $engine_lead]
-set buffer_delays {}
+set engine_pins {}
 foreach item $macro_clocks {
-  dict set buffer_delays [[[lindex $item 0] getInst] getName] 40.0
+  lassign $item iterm root
+  lassign [$iterm getAvgXY] found x y
+  lappend engine_pins [list $iterm $x $y]
 }
-for {set round 0} {$round < 2} {incr round} {
-  lassign [attach_engines $buffer_delays] engine_mean buffer_delays engine_text
-  lassign [arrivals $registers] register_mean register_latest
-  append text [format "  round %d: engine registers %.1f ps, top registers %.1f ps\n" $round $engine_mean $register_mean]
-  if {abs($engine_mean - $register_mean) <= $engine_clock_tolerance} break
+set engine_pins [lsort -real -index 1 $engine_pins]
+if {[llength $engine_pins] != 8} {
+  error "the engine clock branch expects 8 engine clock pins and found [llength $engine_pins]"
 }
-append text $engine_text
+set middle_y [expr {[tcl::mathop::+ {*}[lmap pin $engine_pins {lindex $pin 2}]] / 8.0}]
+set column_buffers {}
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+  set pair [lrange $engine_pins [expr {2 * $column}] [expr {2 * $column + 1}]]
+  set x [expr {([lindex $pair 0 1] + [lindex $pair 1 1]) / 2.0}]
+  lappend columns $x
+  set buffer [branch_buffer clkbuf_engines_column_$column $clock_root_buffer $x $middle_y]
+  set loads {}
+  foreach pin $pair {
+    lassign $pin iterm pin_x pin_y
+    set macro [[$iterm getInst] getName]
+    set pin_buffer [branch_buffer clkbuf_$macro $clock_engine_buffer $pin_x $pin_y]
+    branch_net clknet_$macro $pin_buffer [list $iterm]
+    lappend loads [$pin_buffer findITerm A]
+  }
+  branch_net clknet_engines_column_$column $buffer $loads
+  lappend column_buffers $buffer
+}
+set half_buffers {}
+foreach side {west east} half {0 1} {
+  set x [expr {([lindex $columns [expr {2 * $half}]] + [lindex $columns [expr {2 * $half + 1}]]) / 2.0}]
+  set buffer [branch_buffer clkbuf_engines_$side $clock_root_buffer $x $middle_y]
+  branch_net clknet_engines_$side $buffer [lmap column [lrange $column_buffers [expr {2 * $half}] [expr {2 * $half + 1}]] {$column findITerm A}]
+  lappend half_buffers $buffer
+}
+set center_x [expr {[tcl::mathop::+ {*}$columns] / 4.0}]
+set branch_root [branch_buffer clkbuf_engines_root $clock_root_buffer $center_x $middle_y]
+branch_net clknet_engines_root $branch_root [lmap half $half_buffers {$half findITerm A}]
+
+# The branch is tapped from the trunk, the single buffers between the clock port and the tree's first fork, at the
+# net whose arrival brings the engines' registers closest to the top's mean. The engines sit 207 ps of latency deep,
+# so even the earliest tap leaves them late, and the top's own tree is then delayed by clock buffers after the tap.
+set trunk {}
+set net [lindex $macro_clocks 0 1]
+while {1} {
+  set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  if {[llength $loads] != 1 || ![single_input [[lindex $loads 0] getInst]]} break
+  set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+  lappend trunk $net
+}
+if {![llength $trunk]} {
+  error "the clock port drives no buffer ahead of the tree's first fork"
+}
+set engine_clock_pins [lmap pin $engine_pins {get_pins [[[lindex $pin 0] getInst] getName]/[[[lindex $pin 0] getMTerm] getName]}]
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+proc tap_branch {net} {
+  set input [$::branch_root findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  estimate_parasitics -placement
+  return [list [net_arrival $net] [expr {[lindex [arrivals $::engine_clock_pins] 0] - [net_arrival $net]}]]
+}
+# engine registers behind the top's mean
+proc engine_gap {} {
+  set register_mean [lindex [arrivals $::registers] 0]
+  return [expr {[lindex [arrivals $::engine_clock_pins] 0] + $::engine_lead - $register_mean}]
+}
+lassign [arrivals $registers] register_mean register_latest
+append text [format "  engine latency from its view (%s): %.1f ps, so engine pins are due at %.1f ps\n" $view_stage $engine_lead \
+  [expr {$register_mean - $engine_lead}]]
+lassign [tap_branch [lindex $trunk 0]] source branch_delay
+set tap_net [lindex $trunk 0]
+foreach net $trunk {
+  set arrival [net_arrival $net]
+  if {abs($arrival + $branch_delay + $engine_lead - $register_mean) < abs($source + $branch_delay + $engine_lead - $register_mean)} {
+    set tap_net $net
+    set source $arrival
+  }
+}
+lassign [tap_branch $tap_net] source branch_delay
+set gap [engine_gap]
+append text [format "  tapped %s at %.1f ps, branch %.1f ps, engine registers %.1f ps behind the top's mean\n" \
+  [$tap_net getName] $source $branch_delay $gap]
+
+# the top's tree behind the tap is delayed while the engines are late, the branch while they are early
+set tree_delays 0
+while {$gap > $engine_clock_tolerance && $tree_delays < 12} {
+  lassign [[net_driver $tap_net] getAvgXY] found x y
+  set delay [branch_buffer clkbuf_tree_delay_$tree_delays [lindex $clock_buffers end] $x $y]
+  set moved [lmap load [$tap_net getITerms] {expr {[$load isInputSignal] && [$load getInst] ne $branch_root ? $load : [continue]}}]
+  foreach load $moved {
+    $load disconnect
+  }
+  [$delay findITerm A] connect $tap_net
+  branch_net clknet_tree_delay_$tree_delays $delay $moved
+  incr tree_delays
+  estimate_parasitics -placement
+  set gap [engine_gap]
+  if {$gap < -$engine_clock_tolerance} {
+    append text [format "  the last tree delay buffer leaves the engines %.1f ps early\n" $gap]
+    break
+  }
+}
+set branch_delays 0
+while {$gap < -$engine_clock_tolerance && $branch_delays < 8} {
+  set delay [branch_buffer clkbuf_engines_delay_$branch_delays [lindex $clock_buffers 0] $center_x $middle_y]
+  set input [$branch_root findITerm A]
+  set feed [$input getNet]
+  $input disconnect
+  [$delay findITerm A] connect $feed
+  branch_net clknet_engines_delay_$branch_delays $delay [list $input]
+  incr branch_delays
+  estimate_parasitics -placement
+  set gap [engine_gap]
+}
+append text [format "  %d delay buffers ahead of the top's tree and %d ahead of the branch: engine registers %.1f ps behind the top's mean\n" \
+  $tree_delays $branch_delays $gap]
+lassign [arrivals $registers] register_mean register_latest
+foreach pin $engine_clock_pins item $engine_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  append text [format "  %s: pin %.1f ps, registers %.1f ps against the top's %.1f ps\n" [[[lindex $item 0] getInst] getName] \
+    $arrival [expr {$arrival + $engine_lead}] $register_mean]
+}
 set macro_clocks {}
 
 detailed_placement
