@@ -243,10 +243,10 @@ HANDOFF_LEVELS ?= ppe_engine ppe_cluster
 
 handoff:
 	env -u THREADS $(MAKE) --no-print-directory BLOCK=ppe_engine BUILD=build/ppe_engine VIEW_STAGE=final finish views
-	env -u THREADS $(MAKE) --no-print-directory BLOCK=ppe_cluster BUILD=build/ppe_cluster VIEW_STAGE=final finish
+	env -u THREADS $(MAKE) --no-print-directory BLOCK=ppe_cluster BUILD=build/ppe_cluster VIEW_STAGE=final finish views
 	$(MAKE) --no-print-directory handoff-collect
 
-# the engine's abstract and timing views must come from its final database
+# each level's abstract and timing views must come from its final database
 handoff-collect:
 	rm -rf $(HANDOFF)
 	@for level in $(HANDOFF_LEVELS); do \
@@ -256,10 +256,9 @@ handoff-collect:
 	  PIN_DATABASE=build/$$level/final.odb PIN_ORDER=$(HANDOFF)/$$level/$${level}_pins.txt \
 	    openroad -no_init -exit -threads 1 -log $(HANDOFF)/$$level.pins.log scripts/pin_order.tcl >/dev/null || { tail -n 3 $(HANDOFF)/$$level.pins.log; exit 1; }; \
 	  rm $(HANDOFF)/$$level.pins.log; \
-	  if [ $$level = ppe_engine ]; then \
-	    grep -q ' build/ppe_engine/final.odb$$' build/ppe_engine/views.stamp || { echo "the engine's views are not from build/ppe_engine/final.odb"; exit 1; }; \
-	    cp build/ppe_engine/views/ppe_engine.lef build/ppe_engine/views/ppe_engine_{ss,tt,ff}.lib $(HANDOFF)/ppe_engine/ || exit 1; \
-	  fi; \
+	  grep -q " build/$$level/final.odb$$" build/$$level/views.stamp || { echo "the views of $$level are not from build/$$level/final.odb"; exit 1; }; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_ss.lib build/$$level/views/$${level}_tt.lib \
+	    build/$$level/views/$${level}_ff.lib $(HANDOFF)/$$level/ || exit 1; \
 	done
 	cd $(HANDOFF) && sha256sum */* >SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS

@@ -88,6 +88,15 @@ estimate.
 In the func mode scan_en and scan_mode are held at 0. In the shift mode both are held at 1 by case analysis and both
 clocks run at 100 MHz.
 
+The top's pkt_clk tree has two parts below a short trunk from the clock pin. The engines' registers lie about 207 ps
+behind their clock pin (the engine's timing view), so the eight engine pins take the clock from a branch of their
+own, laid out as an H over the spine: a buffer in its middle, one in each half, one for each column of two engines
+and a BUFx24 at each engine pin. Every engine then sees the same stages and about the same wire. The branch is tapped
+from the trunk, and the top's own tree behind the tap is delayed by clock buffers until the engines' registers meet
+the top's registers' mean arrival. Fed instead from the register tree by a buffer at each pin alone, the engines'
+registers spread from 454 to 700 ps against the top's mean of 537 ps, which a header bus shared by all eight engines
+cannot absorb.
+
 Resets
 ------
 
@@ -400,10 +409,9 @@ The busiest cut of the spine sets its height.
 M4 (48 nm pitch) and M6 (64 nm pitch) give about 36 tracks per um, 34 after the M6 straps, and 24 per um at 70% use.
 The 1,850 wires then need 77 um, and the spine started at 90.72 um. At that height the global route fitted only when
 it held back 15% of every layer, and the detailed router then left 31,570 violations, most of them on M2 among the
-spine's cell pins. The engine's route converges when the global route leaves half of M2 and 30% of M3 to the cell
-pins. That takes about 11 of the 48 horizontal tracks per um that M2, M4 and M6 offer the global route in the spine,
-so the spine is 124.2 um high, which keeps the capacity at the busiest cut with about 10% in hand. The cluster's
-core is then 610.0 x 413.6 um.
+spine's cell pins. The spine is therefore 124.2 um high, and the global route holds back 35% of M2 and 25% of M3
+for the cell pins. The engine's 50% and 30% overflowed the taller spine too. The cluster's core is then
+610.0 x 413.6 um.
 
 The header bus leaves one register per bit for all eight engines. These 555 registers stand in a band 10.8 um wide
 across the middle of the spine, so that no engine pin is more than about 300 um of wire from them. The west pin
