@@ -413,10 +413,6 @@ spine's cell pins. The spine is therefore 124.2 um high, and the global route ho
 for the cell pins. The engine's 50% and 30% overflowed the taller spine too. The cluster's core is then
 610.0 x 413.6 um.
 
-The header bus leaves one register per bit for all eight engines. These 555 registers stand in a band 10.8 um wide
-across the middle of the spine, so that no engine pin is more than about 300 um of wire from them. The west pin
-registers then reach the band in a full cycle of their own.
-
 The two table ports carry 414 signals. A 10 um channel offers about 640 vertical tracks on M3, M5 and M7, about 440 at
 70% use, and only 208 M5 pin sites at its mouth, too few for the table signals. The table pins stand on
 the north edge above E1 and E2 and run straight down to the spine on M7 over those engines. The ring, scan, clock and

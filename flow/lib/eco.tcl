@@ -35,7 +35,10 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffering -skip_gate_
 unset_dont_touch $hold_buffers
 
 # Routed detours leave a few nets over the slew limit. Repair comes after the sizing, whose changed pins it would
-# otherwise time on stale extracted wires, and keeps a margin for the route that follows.
+# otherwise time on stale extracted wires, and keeps a margin for the route that follows. It builds its trees from
+# the global routes, so the nets of the resized cells are routed again first (RSZ-0074 without).
+global_route -end_incremental
+global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 set port_buffers [port_hold $hold_margin $port_hold_cell placement]
 read_extracted

@@ -55,18 +55,6 @@ foreach inst $engines {
 set spine_bottom [expr {$core_margin + $engine_height}]
 set spine_top [expr {$spine_bottom + $spine}]
 
-# header bus registers in the middle of the spine
-# One register drives each bus bit to all eight engines. Placed with the dispatcher beside the west pins, it was
-# 500 um from the far engines' pins and missed setup by 173 ps with global-route parasitics. The band is kept as a
-# property of the block, since the scan flops that global placement fixes in it do not exist yet. A fence region
-# does not serve here: the placement check fails on it (a range error) where the rows start above the core's edge.
-set bus_left [expr {round(($die_width - $bus_band_width) / 2 / $site_width) * $site_width}]
-set band [list u_dispatch.bus_* [expr {round($bus_left * $units)}] [expr {round(($spine_bottom + $bus_band_margin) * $units)}] \
-  [expr {round(($bus_left + $bus_band_width) * $units)}] [expr {round(($spine_top - $bus_band_margin) * $units)}]]
-odb::dbStringProperty_create $block register_band $band
-write_report floorplan_band.txt [format "header bus registers (u_dispatch.bus_*) in a band %.2f um wide from x = %.2f um, %.2f um clear of the engines\n" \
-  $bus_band_width $bus_left $bus_band_margin]
-
 # pins: tables north over engines 1 and 2, ring, scan, clocks and resets south under them,
 # and the streams west and east into the spine, clear of the supply straps
 set core_left $core_margin

@@ -20,9 +20,6 @@ set channel 10.368
 # The spine was 90.72 um at first. Its global route then needed 85% of M2, and the detailed router left 31,570
 # violations among the cell pins, most of them on M2. At 124.2 um the route keeps half of M2 free, as in the engine.
 set spine 124.2
-# the header bus registers stand in a band across the middle of the spine
-set bus_band_width 10.8
-set bus_band_margin 10.8
 set macro_halo 1.08
 set engine_orientations {R0 MX}
 # The engines stand half an M5 pitch in from the core edge, so that their M5 pins lie on the top's M5 tracks. From
