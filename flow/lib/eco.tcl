@@ -28,18 +28,15 @@ global_route -start_incremental
 # Setup is mended by sizing and threshold swaps only, which keep every wire, so the extracted parasitics stay
 # true. A buffer's new nets would be timed without wires until they are extracted again.
 # The margin covers the change that routing every net again brings.
+# Routed detours leave a few nets over the slew limit, which repair fixes by sizing their drivers or buffering, with a
+# margin for the route that follows. It goes first: after the sizing it stopped on a resized driver whose global
+# route no longer reached its pins (RSZ-0074), even with the changed nets routed again.
+repair_design -slew_margin 15 -cap_margin 10
 # Hold buffers keep their cells, since a faster flavor bought for setup at SS gives the hold back at FF.
 set hold_buffers [get_cells -quiet hold*]
 set_dont_touch $hold_buffers
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_touch $hold_buffers
-
-# Routed detours leave a few nets over the slew limit. Repair comes after the sizing, whose changed pins it would
-# otherwise time on stale extracted wires, and keeps a margin for the route that follows. It builds its trees from
-# the global routes, so the nets of the resized cells are routed again first (RSZ-0074 without).
-global_route -end_incremental
-global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
 set port_buffers [port_hold $hold_margin $port_hold_cell placement]
 read_extracted
 allow_hold_cells
