@@ -100,9 +100,31 @@ if {$overflow} {
   lassign [congestion_count $congestion] overflow congested
   append text [format "full route again: overflow %d in %d congested gcells\n" $overflow $congested]
 }
+if {$overflow} {
+  write_report global_route_overflow_repair.txt $text
+  error "the route of the repaired nets left an overflow of $overflow, see $congestion"
+}
+
+# The repair on placement estimates does not hold on the routed detours: the header bus to the far engines read
+# -173.8 ps and hold -37.2 ps with global-route parasitics. Setup and then hold are repaired again on the global
+# routes, each inside an incremental route, which takes about two minutes here.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+detailed_placement
+global_connect
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+lassign [congestion_count $congestion] overflow congested
+append text [format "repair on the global routes: overflow %d in %d congested gcells\n" $overflow $congested]
 write_report global_route_overflow_repair.txt $text
 if {$overflow} {
-  error "the route of the repaired nets left an overflow of $overflow, see $congestion"
+  error "the route after repair on the global routes left an overflow of $overflow, see $congestion"
 }
 
 estimate_parasitics -global_routing
