@@ -10,7 +10,7 @@ if {![grt::have_routes]} {
   error "$out/global_route.odb holds no global route"
 }
 
-detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step $drc_report_step -verbose 1
 set violations [drt::detailed_route_num_drvs]
 save_stage route_wires
 
