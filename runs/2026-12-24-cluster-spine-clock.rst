@@ -87,3 +87,67 @@ delayed behind the tap by clock buffers until the two meet:
    * - Global route after repair, global-route parasitics (ps)
      - -173.0 / -88.7 (112 and 573 endpoints)
      - -173.8 / -37.2 (68 and 121 endpoints)
+
+Detailed route
+--------------
+
+The detailed route of that database ran its first pass in 72 min at 8 threads and ended with 19,670 violations,
+against 31,570 at the old spine. M2 holds 7,147 of them (13,295 before), and its end-of-line keep-outs fell from
+5,403 to 3,288:
+
+::
+
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0      0    344      0    796      0    172      0     43      0
+  EOL                  0      0    552      0    123      0    244      0     25      0      5      0      0
+  Metal Spacing       18      0    719      0    924      0    963      0    103      0     23      0      8
+  Recheck              9      0   1282      0   1112      0   1295      0    608      0    176      0     15
+  Short                0      1   1306     57    417     34   1143     96    988     61    641     13     15
+  eolKeepOut           0      0   3288      0    512      0   1218      0    282      0     39      0      0
+
+The second pass stood at 15,053 after 20% and 16 min, so the route would not have ended in this session. It was
+stopped, because the router writes where its violations lie only every tenth pass, and because the global route stage
+had meanwhile gained a repair on the global routes (below). Without the places of the violations the next floorplan
+change cannot be judged, so the top's router now reports after every pass.
+
+Repair on the global routes
+---------------------------
+
+The global route stage repaired on placement estimates, since with global-route parasitics repair_design had not
+finished its first pass in 30 minutes on the old spine. On a copy of this run's global-route database, setup repair
+and then hold repair on the global routes, each inside an incremental route, took 131 s and left no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route parasitics
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Failing endpoints (setup, hold)
+   * - after the repair on placement estimates
+     - -173.8
+     - -41.1
+     - 67, 83
+   * - after setup repair on the global routes
+     - -36.9
+     - -41.1
+     - 3, 84
+   * - after hold repair on the global routes
+     - -36.9
+     - -2.0
+     - 3, 1
+
+The stage now ends with those two repairs. Run again through make at commit 086ba41, it found 68 setup and 439 hold
+endpoints on the global routes, resized 214 cells, added 10 buffers and 406 hold buffers, and left no overflow:
+
+::
+
+  global route after repair
+    setup SS  wns      0.0 ps  tns        0.0 ps
+    hold  SS  wns     22.0 ps  tns        0.0 ps
+    setup FF  wns    142.0 ps  tns        0.0 ps
+    hold  FF  wns     10.0 ps  tns        0.0 ps
+    failing endpoints  setup 0  hold 0
+
+The top then holds 38,924 standard cells (5,929.0 um2), 2.6% of them SLVT. Its detailed route started from this
+database and had not ended when this record was written.

@@ -29,18 +29,30 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
 # partition budgets: every engine port is registered at its pin, so the top keeps most of the cycle
+# The top delivers every functional input at least 60 ps after the engine's mean clock, over the same wires in both
+# modes, and its own timing against the engine's view holds it to that. The scan inputs keep no minimum.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.85]
+input_ns = [0.06, 0.85]
 output_ns = [0.0, 0.85]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.85]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.06, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
