@@ -101,9 +101,9 @@ specification. A row stays open until the test or run that covers it has passed.
      - Each bump is taken as a 16 um pad on the M9 straps under it. The 3% is shared as 0.5% in an engine and 2.5% in
        the top.
      - ir check of sign-off at both levels
-     - open: the engine's first full sign-off run (commit dcaaca6) reads 0.41% on VDD and 0.77% on VSS, the VSS
-       figure from one rail segment beside the west bank's pin keep-out, and the run with port hold buffers 0.76%.
-       The top has not been run
+     - open: the engine passes, at 0.35% on VDD and 0.36% on VSS, since its rows beside the banks' pin edges start at
+       an M5 strap pair (full sign-off run of the engine built at ea4b09c). Its earlier runs read 0.77% and 0.76% on
+       VSS at the start of a row with no strap. The top has not been run
    * - DR-12
      - The table ports carry 414 signals, and a 10 um channel has about 440 usable vertical tracks on M3, M5 and M7
        and only 208 M5 pin sites at its mouth.
@@ -112,8 +112,8 @@ specification. A row stays open until the test or run that covers it has passed.
        both routed on M7. The spine starts at 90 um.
      - Floorplan check in CI (pin sides, layers), first global route of the cluster (overflow)
      - passed: pin sides and layers held by the floorplan check, and the top's global route ends with no overflow
-       before and after repair (make BLOCK=ppe_cluster at the commit that gives the order queue's clock gates no
-       tree buffers). The table nets cross the engines on M7
+       before and after repair, on the 124.2 um spine with 35% of M2 and 25% of M3 held back (make BLOCK=ppe_cluster
+       at 086ba41). The table nets cross the engines on M7. The detailed route has not yet converged
    * - DR-13
      - An engine holds about 6,500 flops with five contexts, more than eight chains of 650 can take.
      - minor

@@ -216,6 +216,51 @@ the stage reaches them.
      - 0
      - 0 (45 of 225 windows)
      - 4,854.2, 28,066 cells
+   * - Top, 124.2 um spine, header bus band (:doc:`2026-12-24-cluster-spine-clock`)
+     - ppe_cluster
+     - global route, stopped in its extra rounds
+     - not reached
+     - not reached
+     - not reached
+     - 5,365 in 3,255 gcells (a separate first route)
+     - not run
+     - not reached
+   * - Top, band out, engine clock branch (:doc:`2026-12-24-cluster-spine-clock`)
+     - ppe_cluster
+     - global route, then the first detailed route pass, stopped
+     - -173.8 after repair (global-route parasitics)
+     - -2,531.1
+     - -37.2 at FF
+     - 0 before and after repair
+     - 19,670 after the first router pass
+     - 5,883.4, 38,508 cells
+   * - Top, repair on the global routes (:doc:`2026-12-24-cluster-spine-clock`)
+     - ppe_cluster
+     - global route; detailed route running at landing
+     - 0.0 after repair (global-route parasitics)
+     - 0.0
+     - +10.0 at FF
+     - 0 before and after repair
+     - not ended
+     - 5,929.0, 38,924 cells
+   * - Engine, input budget, strap rows, slew margin (:doc:`2026-12-24-engine-input-budget`)
+     - ppe_engine
+     - final, extracted, GDS and views
+     - +12.4
+     - 0.0
+     - +3.5 at FF
+     - 0
+     - 0 (router)
+     - 4,669.5, 25,933 cells
+   * - Engine with the input budget, full sign-off run (:doc:`2026-12-24-engine-signoff-budget`)
+     - ppe_engine
+     - sign-off, both modes, SS, TT and FF
+     - +12.4
+     - 0.0
+     - +3.5 at FF
+     - 0
+     - 0 (17,807 markers of the stock deck's kinds)
+     - 4,669.5, 25,933 cells
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages
