@@ -6,18 +6,24 @@ order. Each engine runs its parse program from a 256 x 128 instruction memory, h
 and parses five packets at once, yielding while a context waits on a table lookup. The cluster is built in ASAP7 at
 892.9 MHz as two levels: ppe_engine, hardened once and placed eight times, and the top ppe_cluster.
 
-![Placed engine: header banks west and east near the south pin edge, instruction memory north](runs/ppe_engine_place.png)
+![Routed engine: header banks west and east near the south pin edge, instruction memory north](runs/ppe_engine_route.png)
 
 The design is not signed off. The engine is routed with no router violation, extracted, streamed to GDS and has its
-LEF and Liberty views. Its first full sign-off run (runs/2026-12-24-engine-signoff.rst) failed on four checks: setup
-(-25.5 ps) and hold (-19.1 ps) on header input ports, slew after routing and 13 ports without a buffer, IR drop on
-VSS (0.77% against 0.5%), and gate-level simulation, which stopped on assertions before the first reset. A rebuild
-with plain buffers for hold at the input ports (runs/2026-12-24-engine-port-hold.rst) meets hold and misses setup by
-13.8 ps on the same ports. Its full sign-off run (runs/2026-12-24-engine-signoff-port-hold.rst) passes hold,
-gate-level simulation and 22 other checks, and fails setup on those ports (-12.3 ps), slew (29 pins), 17 unbuffered
-ports and IR on VSS (0.76%). The top's global route now has no overflow, but its first detailed route pass ended
-with 31,570 violations and was stopped (runs/2026-12-24-cluster-route-first-pass.rst), so the top has no routed
-database, GDS or full sign-off run yet. signoff/pending lists every open item with its figure.
+LEF and Liberty views, built by make at commit ea4b09c (runs/2026-12-24-engine-input-budget.rst). Its full sign-off
+run (runs/2026-12-24-engine-signoff-budget.rst) passed every check of the design: setup (+12.4 ps at SS) and hold
+(+3.5 ps at FF) in both modes, IR drop (0.35% on VDD and 0.36% on VSS), slew and port buffers, DRC, LVS, routing,
+gate-level simulation, equivalence, crossings, coverage and mutants. It failed only on the project's configuration:
+stale rows of signoff/pending and the port budgets, which had not yet been given the functional inputs' 60 ps minimum
+that the engine's constraints now take. Both are corrected, and a second full run was started at commit 769aebb.
+
+The top's spine is now 124.2 um high, the engines take the clock from a branch of their own, and the global route
+stage repairs on the global routes. Its global route has no overflow and meets setup (0.0 ps) and hold (+10.0 ps)
+with global-route parasitics (runs/2026-12-24-cluster-spine-clock.rst). Its detailed route has not converged: the
+first pass ends with 19,670 violations, against 31,570 on the old spine, and the run started at commit 086ba41 was
+still routing at this landing. The top therefore has no routed database, GDS or full sign-off run yet. It is built on
+the views of the earlier engine with port hold buffers, and it must be built again on the current engine's views,
+whose inputs ask the top for 60 ps of hold. signoff/pending lists no row, because the engine's misses are cleared and
+the top has had no full run.
 
 The RTL is frozen at commit 98b0fb1. From then on an RTL change needs a reason from a report, a review or a failing
 test. At freeze the engine holds 25,335 standard cells of 4,693.0 um2, 2,564 tap cells of 74.8 um2 and three
@@ -33,28 +39,28 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off -25.5 ps (27 header input ports); -13.8 ps (77 endpoints) after plain port hold buffers | full sign-off run on the database of dcaaca6; make finish views with the flow of the port hold record; runs/2026-12-24-engine-signoff.rst, runs/2026-12-24-engine-port-hold.rst |
-| Hold at FF, engine | met after extraction | sign-off -19.1 ps (17 endpoints, both modes); +9.3 ps after plain port hold buffers | same runs |
-| Packet clock at SS, top | 1.120 ns, met after extraction | global route after repair -173.0 ps, hold -88.7 ps at FF (global-route parasitics) | make BLOCK=ppe_cluster at c48e7a8; runs/2026-12-24-cluster-route-first-pass.rst |
-| Issue select reserve | at least 200 ps | 260.5 ps | scripts/reserve_slack.tcl on the engine placed at 98b0fb1 |
+| Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +12.4 ps | full sign-off run of the engine built at ea4b09c; runs/2026-12-24-engine-signoff-budget.rst |
+| Hold at FF, engine | met after extraction | sign-off +3.5 ps in both modes | same run |
+| Packet clock at SS, top | 1.120 ns, met after extraction | global route after repair 0.0 ps, hold +10.0 ps at FF (global-route parasitics); not routed | make BLOCK=ppe_cluster at 086ba41; runs/2026-12-24-cluster-spine-clock.rst |
+| Issue select reserve | at least 200 ps | 300.7 ps | scripts/reserve_slack.tcl on the engine placed at ea4b09c |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
-| Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run at 2bb8719 and again in CI |
+| Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run, engine run at ea4b09c, and in CI |
 | Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.41, 2.87, 2.50 cycles at 3, 4, 5) | runs/2026-12-23-sizing.rst |
-| Cells per engine | about 26,000 | 22,356 placed, 25,807 routed; 28,066 routed with port hold buffers | final area reports of the runs above |
-| Top cells | about 18,000 | 19,069 synthesized, 37,236 after global route repair | runs/2026-12-24-cluster-route-first-pass.rst |
-| Cells in total | about 226,000 | 243,692 (8 x 25,807 routed + 37,236 at global route) | the reports above |
+| Cells per engine | about 26,000 | 25,933 routed | engine built at ea4b09c |
+| Top cells | about 18,000 | 19,069 synthesized, 38,924 after global route repair | make BLOCK=ppe_cluster at 086ba41 |
+| Cells in total | about 226,000 | 246,388 (8 x 25,933 routed + 38,924 at global route) | the two runs above |
 | SRAM macros | 24 | 24 (3 an engine) | synthesis |
-| Engine utilization | 46% on the routed database | 45.8%; 46.5% with port hold buffers | final area reports of the runs above |
+| Engine utilization | 46% on the routed database | 45.6% | engine sign-off run |
 | Channels between engines | at most 12 um | 10.368 um | cluster floorplan |
-| SLVT share | at most 25% a level | engine 1.0% routed, top 2.6% at global route | area reports |
-| Scan chains | at most 800 flops, 10 an engine | engine 10 of 694 or 695, top 8 of 782 or 783 and 1 of 152 | place reports |
-| Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | sign-off function runs at 21a2792, and in CI |
-| Mutants | 26 of 30 and 14 of 20 | engine 28 and 19, top 29 and 20 | sign-off function runs at 21a2792, and in CI |
-| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top stopped after its first router pass (31,570 violations) | runs above |
-| Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.41%, VSS 0.77% (0.76% with port hold buffers); top not run | engine sign-off runs |
-| Setup and hold, extracted, both modes | met at SS and FF | engine: func setup -25.5 ps at SS, hold -19.1 ps at FF in both modes, shift setup +5.48 ns; with port hold buffers setup -12.3 ps, hold met; top not run | engine sign-off runs |
-| Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final engine database (10 chains) and the placed top; floorplan check passes; flat timing has run on estimated parasitics only | scripts/ and Makefile targets; doc/verification.rst |
-| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF FAIL; with port hold buffers 24 checks pass, slack and record fail, ir and electrical are open; top: lock, design, bench, coverage and mutants pass, the rest has not run | runs/2026-12-24-engine-signoff.rst, runs/2026-12-24-engine-signoff-port-hold.rst, CI |
+| SLVT share | at most 25% a level | engine 1.0% routed, top 2.6% at global route | area reports of the runs above |
+| Scan chains | at most 800 flops, 10 an engine | engine 10 of 695, top 8 of 782 or 783 and 1 of 152 | place reports |
+| Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | engine sign-off run; top at 21a2792 and in CI |
+| Mutants | 26 of 30 and 14 of 20 | engine 28 and 19, top 29 and 20 | engine sign-off run; top at 21a2792 and in CI |
+| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top's first router pass leaves 19,670 violations | runs above |
+| Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top not run | engine sign-off run |
+| Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top not run | engine sign-off run |
+| Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final engine database of ea4b09c (10 chains) and the placed top; floorplan check passes on the engine placed at ea4b09c; flat timing has run on estimated parasitics only | scripts/ and Makefile targets; doc/verification.rst |
+| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF FAIL on configuration items only (stale pending rows, port budgets), every design check passed; second run pending; top: lock, design, bench, coverage and mutants pass in CI, the rest has not run | runs/2026-12-24-engine-signoff-budget.rst, CI |
 
 The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
 specification's estimates of 26,000 and 18,000. Sign-off allows 1.5 times that figure after synthesis, so its size
@@ -80,8 +86,6 @@ typical-only timing views, so these are estimates.
 ![Placement density of the top](runs/ppe_cluster_place.png)
 
 ![Global-route congestion of the engine, blue empty to red full](runs/ppe_engine_global_route_congestion.png)
-
-![Routed engine](runs/ppe_engine_route.png)
 
 ## Repository
 
@@ -110,8 +114,8 @@ sign-off and is not part of this repository.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks at both levels, the engine through placement with its checks, the floorplan check and its bad input, the early sign-off of both levels, the reserve slack of the issue select, and the four-state and scan shift simulations with their bad inputs |
 | `make BLOCK=ppe_engine finish views` | the engine through synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, the final database and GDS, and its LEF and Liberty views, one session a corner (build/ppe_engine) |
-| `make BLOCK=ppe_cluster finish` | the top on the engine's routed views, with the engine's GDS merged |
-| `make handoff` | the views of both levels in build/handoff (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) |
+| `make BLOCK=ppe_cluster finish` | the top on the engine's routed views, with the engine's GDS merged; it first runs the engine's own make. `ENGINE_VIEWS=` on the command line keeps the engine's views as they are |
+| `make handoff` | the views of both levels in build/handoff (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC by mode, pin order) |
 | `make signoff` | both levels rebuilt, `signoff run` at each level, flat timing, the scan shift and four-state simulations and each own check's bad input |
 | `scripts/size_contexts.sh` | trial synthesis and workload run at 3, 4 and 5 contexts |
 
