@@ -71,4 +71,7 @@ loop. The port hold buffers are gone, so the engine is back near the specificati
 engine's full sign-off run of this database is recorded in runs/2026-12-24-engine-signoff-budget.rst.
 
 The top has not yet been built on these views. Its hold repair must now give every engine input 60 ps after the
-engine's mean clock, which the top's run on the earlier views did not ask of it.
+engine's mean clock, which the top's run on the earlier views did not ask of it. As a first check, the top's
+global-route database of commit 086ba41 was timed with these views in place of the earlier ones, with global-route
+parasitics: no engine input misses hold, hold is +6.9 ps at FF over the whole top, and setup is -26.1 ps on 6
+endpoints at SS. The top's own wires to the engine pins already give the 60 ps.
