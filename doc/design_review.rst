@@ -109,7 +109,7 @@ specification. A row stays open until the test or run that covers it has passed.
        and only 208 M5 pin sites at its mouth.
      - serious
      - Table pins on the north edge over E1 and E2, ring, scan, clock and reset pins on the south edge over E5 and E6,
-       both routed on M7. The spine starts at 90 um.
+       both routed on M7. The spine starts at 90 um and is 124.2 um since the first detailed route.
      - Floorplan check in CI (pin sides, layers), first global route of the cluster (overflow)
      - passed: pin sides and layers held by the floorplan check, and the top's global route ends with no overflow
        before and after repair, on the 124.2 um spine with 35% of M2 and 25% of M3 held back (make BLOCK=ppe_cluster

@@ -422,7 +422,7 @@ An engine is near square at 46% utilization, counted as standard cells (taps inc
 macros over the core area, on the routed database. The planned sizes below follow from the cell estimate. At RTL
 freeze the engine measured 4,693.0 um2 of standard cells and 74.8 um2 of taps at global route, with 4,516.7 um2 of
 macros, so 46% gives a core of 142.560 x 142.560 um and a die of 144.720 x 144.720 um, which are now fixed. The
-cluster's outline follows from the engine's (612.198 x 382.320 um).
+cluster's outline follows from the engine's and the spine's (612.198 x 415.800 um with the 124.2 um spine).
 
 .. list-table::
    :header-rows: 1
@@ -444,8 +444,8 @@ cluster's outline follows from the engine's (612.198 x 382.320 um).
      - 4 x 136 + 3 x 10 = 574 um, plus the edges
      - about 590 um
    * - Cluster height
-     - 2 x 136 + 90 = 362 um, plus the edges
-     - about 380 um
+     - 2 x 136 + 90 = 362 um, plus the edges, planned; 2 x 144.72 + 124.2 um as built
+     - about 380 um planned, 415.8 um built
 
 An engine has about 1,100 signal pins on its 136 um pin edge, about 8 pins per um.
 
