@@ -83,13 +83,17 @@ repair_timing -hold -hold_margin $hold_margin
 set fenced [fence_port_cells]
 write_report global_route_hold.txt "delay cells on paths that hold repair left: $mended\nport cells moved into the port fences: $fenced\n"
 write_report global_route_timing_repair.txt [corner_report "global route after repair, placement parasitics"]
-detailed_placement
-global_connect
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion
-check_placement -verbose
 
-lassign [congestion_count $congestion] overflow congested
+# repaired cells are legalized and their nets routed, and the overflow that this leaves is read back
+proc end_repair_route {congestion} {
+  detailed_placement
+  global_connect
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  check_placement -verbose
+  return [congestion_count $congestion]
+}
+lassign [end_repair_route $congestion] overflow congested
 set text [format "global route after repair overflow %d in %d congested gcells\n" $overflow $congested]
 
 # The incremental route keeps every unchanged net where it was, so an overflow that it leaves between new buffers
@@ -115,12 +119,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-detailed_placement
-global_connect
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion
-check_placement -verbose
-lassign [congestion_count $congestion] overflow congested
+lassign [end_repair_route $congestion] overflow congested
 append text [format "repair on the global routes: overflow %d in %d congested gcells\n" $overflow $congested]
 write_report global_route_overflow_repair.txt $text
 if {$overflow} {
