@@ -3,7 +3,7 @@ Full sign-off of the engine with the input budget
 
 ``signoff run signoff/ppe_engine.toml -j 4 --record`` ran on the engine of runs/2026-12-24-engine-input-budget.rst,
 in both modes and at SS, TT and FF, with the configuration of commit ea4b09c. It took 5,450 s. The verdict is
-``SIGNOFF FAIL``, but no design check failed. The run's lines are in runs/excerpts/ppe_engine_signoff_budget.txt.
+``SIGNOFF FAIL``, but no design check failed, and a second run with the configuration corrected passes. The run's lines are in runs/excerpts/ppe_engine_signoff_budget.txt.
 
 Every check of the design passed: setup and hold in both modes at every corner, slew, capacitance and a buffer at every
 switching port, IR drop on both rails, DRC, LVS, routing, gate-level simulation, equivalence, crossings, clocks, power,
@@ -55,8 +55,15 @@ coverage and mutants. The failures were the project's own configuration:
      - 0 in 45 windows
      - 0 (17,807 markers of the stock deck's kinds)
 
-The run recorded its figures in runs/signoff.csv. A second full run with the updated budgets and without the stale
-rows was started at commit 769aebb; its result is given below when it has ended.
+The run recorded its figures in runs/signoff.csv.
+
+Second run
+----------
+
+``signoff run signoff/ppe_engine.toml -j 6`` ran again on the same database at commit 769aebb, with the updated port
+budgets and an empty signoff/pending. It took about 3,700 s and ends with
+``SIGNOFF PASS ppe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults``. Its figures
+match the recorded ones (record, 15 of 15 items). The lines are in runs/excerpts/ppe_engine_signoff_pass.txt.
 
 The scan shift simulation (``SCAN_STAGE=final scripts/scan_shift.sh ppe_engine``) passes on this engine's final
 database: 10 chains of 695 flops, no error, 148 s.

@@ -261,6 +261,15 @@ the stage reaches them.
      - 0
      - 0 (17,807 markers of the stock deck's kinds)
      - 4,669.5, 25,933 cells
+   * - Engine with the input budget, second full sign-off run, SIGNOFF PASS (:doc:`2026-12-24-engine-signoff-budget`)
+     - ppe_engine
+     - sign-off, both modes, SS, TT and FF
+     - +12.4
+     - 0.0
+     - +3.5 at FF
+     - 0
+     - 0
+     - 4,669.5, 25,933 cells
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

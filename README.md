@@ -8,13 +8,13 @@ and parses five packets at once, yielding while a context waits on a table looku
 
 ![Routed engine: header banks west and east near the south pin edge, instruction memory north](runs/ppe_engine_route.png)
 
-The design is not signed off. The engine is routed with no router violation, extracted, streamed to GDS and has its
-LEF and Liberty views, built by make at commit ea4b09c (runs/2026-12-24-engine-input-budget.rst). Its full sign-off
-run (runs/2026-12-24-engine-signoff-budget.rst) passed every check of the design: setup (+12.4 ps at SS) and hold
-(+3.5 ps at FF) in both modes, IR drop (0.35% on VDD and 0.36% on VSS), slew and port buffers, DRC, LVS, routing,
-gate-level simulation, equivalence, crossings, coverage and mutants. It failed only on the project's configuration:
-stale rows of signoff/pending and the port budgets, which had not yet been given the functional inputs' 60 ps minimum
-that the engine's constraints now take. Both are corrected, and a second full run was started at commit 769aebb.
+The design is not signed off: the engine is, and the top is not. The engine is routed with no router violation,
+extracted, streamed to GDS and has its LEF and Liberty views, built by make at commit ea4b09c
+(runs/2026-12-24-engine-input-budget.rst). Its full sign-off run at commit 769aebb gives SIGNOFF PASS, with setup
++12.4 ps at SS and hold +3.5 ps at FF in both modes, IR drop 0.35% on VDD and 0.36% on VSS, and every other check
+passed (runs/2026-12-24-engine-signoff-budget.rst). The run before it, at ea4b09c, had failed only on the project's
+configuration: stale rows of signoff/pending and the port budgets, which had not yet been given the functional inputs'
+60 ps minimum that the engine's constraints now take.
 
 The top's spine is now 124.2 um high, the engines take the clock from a branch of their own, and the global route
 stage repairs on the global routes. Its global route has no overflow and meets setup (0.0 ps) and hold (+10.0 ps)
@@ -39,7 +39,7 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +12.4 ps | full sign-off run of the engine built at ea4b09c; runs/2026-12-24-engine-signoff-budget.rst |
+| Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +12.4 ps | full sign-off runs of the engine built at ea4b09c; runs/2026-12-24-engine-signoff-budget.rst |
 | Hold at FF, engine | met after extraction | sign-off +3.5 ps in both modes | same run |
 | Packet clock at SS, top | 1.120 ns, met after extraction | global route after repair 0.0 ps, hold +10.0 ps at FF (global-route parasitics); not routed | make BLOCK=ppe_cluster at 086ba41; runs/2026-12-24-cluster-spine-clock.rst |
 | Issue select reserve | at least 200 ps | 300.7 ps | scripts/reserve_slack.tcl on the engine placed at ea4b09c |
@@ -60,7 +60,7 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top not run | engine sign-off run |
 | Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top not run | engine sign-off run |
 | Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final engine database of ea4b09c (10 chains) and the placed top; floorplan check passes on the engine placed at ea4b09c; flat timing has run on estimated parasitics only | scripts/ and Makefile targets; doc/verification.rst |
-| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF FAIL on configuration items only (stale pending rows, port budgets), every design check passed; second run pending; top: lock, design, bench, coverage and mutants pass in CI, the rest has not run | runs/2026-12-24-engine-signoff-budget.rst, CI |
+| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks); top: lock, design, bench, coverage and mutants pass in CI, the rest has not run | full sign-off run of the engine at 769aebb, runs/2026-12-24-engine-signoff-budget.rst; CI |
 
 The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
 specification's estimates of 26,000 and 18,000. Sign-off allows 1.5 times that figure after synthesis, so its size
