@@ -150,4 +150,8 @@ endpoints on the global routes, resized 214 cells, added 10 buffers and 406 hold
     failing endpoints  setup 0  hold 0
 
 The top then holds 38,924 standard cells (5,929.0 um2), 2.6% of them SLVT. Its detailed route started from this
-database and had not ended when this record was written.
+database. The first pass took 84 min and ended with 19,527 violations, about as many as from the earlier global route,
+in the same kinds (M2 end-of-line keep-outs 3,264, M2 shorts 1,362, M4 shorts 1,149). The router wrote no report for
+that pass, since it writes from the second pass on, and the route was still running at this landing. The repair on
+the global routes therefore fixed the timing but not the routability, which still needs the places of the
+violations.

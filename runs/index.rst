@@ -236,12 +236,12 @@ the stage reaches them.
      - 5,883.4, 38,508 cells
    * - Top, repair on the global routes (:doc:`2026-12-24-cluster-spine-clock`)
      - ppe_cluster
-     - global route; detailed route running at landing
+     - global route, then the first detailed route pass; running at landing
      - 0.0 after repair (global-route parasitics)
      - 0.0
      - +10.0 at FF
      - 0 before and after repair
-     - not ended
+     - 19,527 after the first router pass
      - 5,929.0, 38,924 cells
    * - Engine, input budget, strap rows, slew margin (:doc:`2026-12-24-engine-input-budget`)
      - ppe_engine

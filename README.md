@@ -19,7 +19,7 @@ configuration: stale rows of signoff/pending and the port budgets, which had not
 The top's spine is now 124.2 um high, the engines take the clock from a branch of their own, and the global route
 stage repairs on the global routes. Its global route has no overflow and meets setup (0.0 ps) and hold (+10.0 ps)
 with global-route parasitics (runs/2026-12-24-cluster-spine-clock.rst). Its detailed route has not converged: the
-first pass ends with 19,670 violations, against 31,570 on the old spine, and the run started at commit 086ba41 was
+first pass ends with 19,527 violations, against 31,570 on the old spine, and the run started at commit 086ba41 was
 still routing at this landing. The top therefore has no routed database, GDS or full sign-off run yet. It is built on
 the views of the earlier engine with port hold buffers, and it must be built again on the current engine's views,
 whose inputs ask the top for 60 ps of hold. signoff/pending lists no row, because the engine's misses are cleared and
@@ -56,7 +56,7 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Scan chains | at most 800 flops, 10 an engine | engine 10 of 695, top 8 of 782 or 783 and 1 of 152 | place reports |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | engine sign-off run; top at 21a2792 and in CI |
 | Mutants | 26 of 30 and 14 of 20 | engine 28 and 19, top 29 and 20 | engine sign-off run; top at 21a2792 and in CI |
-| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top's first router pass leaves 19,670 violations | runs above |
+| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top's first router pass leaves 19,527 violations | runs above |
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top not run | engine sign-off run |
 | Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top not run | engine sign-off run |
 | Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final engine database of ea4b09c (10 chains) and the placed top; floorplan check passes on the engine placed at ea4b09c; flat timing has run on estimated parasitics only | scripts/ and Makefile targets; doc/verification.rst |
