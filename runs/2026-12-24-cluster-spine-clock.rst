@@ -108,7 +108,7 @@ against 31,570 at the old spine. M2 holds 7,147 of them (13,295 before), and its
 The second pass stood at 15,053 after 20% and 16 min, so the route would not have ended in this session. It was
 stopped, because the router writes where its violations lie only every tenth pass, and because the global route stage
 had meanwhile gained a repair on the global routes (below). Without the places of the violations the next floorplan
-change cannot be judged, so the top's router now reports after every pass.
+change cannot be judged, so the top's router now reports after every pass from the second on.
 
 Repair on the global routes
 ---------------------------

@@ -12,6 +12,6 @@ set pin_access_first 1
 
 # detailed routing and fill
 set bottom_layer M2
-# a pass of the top's router takes about an hour, so every pass leaves its violations on record
+# a pass of the top's router takes over an hour, so every pass after the first leaves its violations on record
 set drc_report_step 1
 set fill_masters {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}
