@@ -17,13 +17,12 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 export THREADS BLOCK BUILD RTL FLOW_HOME
 export QT_QPA_PLATFORM := offscreen
 
-LIBRARY := flow/lib/kit.tcl flow/lib/stage.tcl flow/$(BLOCK)/setup.tcl
-
-# the top reads the engine as a hardened block through its abstract and timing views
+# the top reads the engine as a hardened block through its abstract and timing views, in every stage
 ENGINE_VIEWS := $(addprefix build/ppe_engine/views/,ppe_engine.lef ppe_engine_ss.lib ppe_engine_tt.lib ppe_engine_ff.lib)
 ifeq ($(BLOCK),ppe_cluster)
 BLOCKS := $(ENGINE_VIEWS)
 endif
+LIBRARY := flow/lib/kit.tcl flow/lib/stage.tcl flow/$(BLOCK)/setup.tcl $(BLOCKS)
 TOOLS := $(shell yosys -V; openroad -version)
 
 .PHONY: synth floorplan scan global_place place views ci ci-engine-function ci-cluster-function ci-layout ci-place check-floorplan check-floorplan-bad FORCE
@@ -41,13 +40,13 @@ define stamp
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ changed"; fi
 endef
 
-$(BUILD)/synth.stamp: flow/lib/synth.tcl $(LIBRARY) constraints/$(BLOCK)/func.sdc $(RTL) $(BLOCKS) FORCE
+$(BUILD)/synth.stamp: flow/lib/synth.tcl $(LIBRARY) constraints/$(BLOCK)/func.sdc $(RTL) FORCE
 	$(stamp)
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	yosys -q -l $(BUILD)/logs/synth.log -c flow/lib/synth.tcl
 	@tail -n 40 $(BUILD)/reports/synth_stat.txt
 
-$(BUILD)/floorplan.stamp: flow/$(BLOCK)/floorplan.tcl flow/lib/pins.tcl $(LIBRARY) $(BUILD)/synth.v $(BLOCKS) FORCE
+$(BUILD)/floorplan.stamp: flow/$(BLOCK)/floorplan.tcl flow/lib/pins.tcl $(LIBRARY) $(BUILD)/synth.v FORCE
 	$(stamp)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/$(BLOCK)/floorplan.tcl
