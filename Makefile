@@ -9,10 +9,16 @@ THREADS ?= 12
 else
 THREADS ?= 8
 endif
+# the top's detailed route takes most of its build and runs alone, so it has every core but one
+ifeq ($(BLOCK),ppe_cluster)
+ROUTE_THREADS ?= 14
+else
+ROUTE_THREADS ?= $(THREADS)
+endif
 BUILD ?= build/$(BLOCK)
 RTL ?= rtl/ppe_pkg.sv $(filter-out rtl/ppe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_HOME ?= /opt/orfs/flow
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
 
 export THREADS BLOCK BUILD RTL FLOW_HOME
 export QT_QPA_PLATFORM := offscreen
@@ -95,6 +101,7 @@ $(BUILD)/global_route.stamp: $(GLOBAL_ROUTE_SCRIPT) flow/$(BLOCK)/clock.tcl flow
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/global_route.log $(GLOBAL_ROUTE_SCRIPT)
 
+$(BUILD)/route.stamp $(BUILD)/route.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/route.stamp: $(ROUTE_SCRIPT) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(AFTER_PLACE) $(BUILD)/global_route.odb FORCE
 	$(stamp)
 $(BUILD)/route.odb: $(BUILD)/route.stamp
