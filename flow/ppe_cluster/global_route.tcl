@@ -111,16 +111,37 @@ if {$overflow} {
 
 # The repair on placement estimates does not hold on the routed detours: the header bus to the far engines read
 # -173.8 ps and hold -37.2 ps with global-route parasitics. Setup and then hold are repaired again on the global
-# routes, each inside an incremental route, which takes about two minutes here.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-lassign [end_repair_route $congestion] overflow congested
-append text [format "repair on the global routes: overflow %d in %d congested gcells\n" $overflow $congested]
+# routes, each inside an incremental route of about two minutes. Legalizing the hold cells and routing them again
+# moved a header bus buffer that drives two engines to -100.3 ps, and a table port register to -15.7 ps of hold, so
+# the rounds repeat until both meet.
+proc failing {} {
+  estimate_parasitics -global_routing
+  return [list [expr {[sta::worst_slack -max] < 0}] [expr {[sta::worst_slack -min] < 0}]]
+}
+set round 0
+lassign [failing] setup_failing hold_failing
+while {($setup_failing || $hold_failing) && $round < 3} {
+  incr round
+  if {$setup_failing} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+    lassign [end_repair_route $congestion] overflow congested
+    append text [format "round %d, setup repair on the global routes: overflow %d in %d congested gcells\n" \
+      $round $overflow $congested]
+    lassign [failing] setup_failing hold_failing
+  }
+  if {$hold_failing && !$overflow} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+    lassign [end_repair_route $congestion] overflow congested
+    append text [format "round %d, hold repair on the global routes: overflow %d in %d congested gcells\n" \
+      $round $overflow $congested]
+    lassign [failing] setup_failing hold_failing
+  }
+  if {$overflow} {
+    break
+  }
+}
 write_report global_route_overflow_repair.txt $text
 if {$overflow} {
   error "the route after repair on the global routes left an overflow of $overflow, see $congestion"
