@@ -113,7 +113,8 @@ specification. A row stays open until the test or run that covers it has passed.
      - Floorplan check in CI (pin sides, layers), first global route of the cluster (overflow)
      - passed: pin sides and layers held by the floorplan check, and the top's global route ends with no overflow
        before and after repair, on the 124.2 um spine with 35% of M2 and 25% of M3 held back (make BLOCK=ppe_cluster
-       at 086ba41). The table nets cross the engines on M7. The detailed route has not yet converged
+       at bcdd4de). The table nets cross the engines on M7. The detailed route ends with one violation, a short of
+       one spine net with an engine's M6 obstruction
    * - DR-13
      - An engine holds about 6,500 flops with five contexts, more than eight chains of 650 can take.
      - minor

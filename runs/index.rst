@@ -270,6 +270,15 @@ the stage reaches them.
      - 0
      - 0
      - 4,669.5, 25,933 cells
+   * - Top rebuilt on the current engine's views, repair rounds on the global routes (:doc:`2026-12-25-cluster-current-engine`)
+     - ppe_cluster
+     - detailed route, ended with 1 violation
+     - +3.0 after repair (global-route parasitics)
+     - 0.0
+     - +10.0 at FF
+     - 0 before and after repair
+     - 19,834 after the first pass, 1 at the end
+     - 5,826.6, 37,925 cells
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

@@ -17,13 +17,13 @@ configuration: stale rows of signoff/pending and the port budgets, which had not
 60 ps minimum that the engine's constraints now take.
 
 The top's spine is now 124.2 um high, the engines take the clock from a branch of their own, and the global route
-stage repairs on the global routes. Its global route has no overflow and meets setup (0.0 ps) and hold (+10.0 ps)
-with global-route parasitics (runs/2026-12-24-cluster-spine-clock.rst). Its detailed route has not converged: the
-first pass ends with 19,527 violations, against 31,570 on the old spine, and the run started at commit 086ba41 was
-still routing at this landing. The top therefore has no routed database, GDS or full sign-off run yet. It is built on
-the views of the earlier engine with port hold buffers, and it must be built again on the current engine's views,
-whose inputs ask the top for 60 ps of hold. signoff/pending lists no row, because the engine's misses are cleared and
-the top has had no full run.
+stage repairs on the global routes (runs/2026-12-24-cluster-spine-clock.rst). The top is now built by make on the
+current engine's views. Its global route has no overflow and meets setup (+3.0 ps) and hold (+10.0 ps at FF) with
+global-route parasitics, and its detailed route went from 19,834 violations after the first pass to one after 20
+passes (3 h 37 min on 14 threads). The one left is a short of a single net, rsp_valid[7], with an engine's M6
+obstruction, so the route stage stopped (runs/2026-12-25-cluster-current-engine.rst). The top therefore has no routed
+database, GDS or full sign-off run yet. signoff/pending lists no row, because the engine's misses are cleared and the
+top has had no full run.
 
 The RTL is frozen at commit 98b0fb1. From then on an RTL change needs a reason from a report, a review or a failing
 test. At freeze the engine holds 25,335 standard cells of 4,693.0 um2, 2,564 tap cells of 74.8 um2 and three
@@ -41,14 +41,14 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 |---|---|---|---|
 | Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +12.4 ps | full sign-off runs of the engine built at ea4b09c; runs/2026-12-24-engine-signoff-budget.rst |
 | Hold at FF, engine | met after extraction | sign-off +3.5 ps in both modes | same run |
-| Packet clock at SS, top | 1.120 ns, met after extraction | global route after repair 0.0 ps, hold +10.0 ps at FF (global-route parasitics); not routed | make BLOCK=ppe_cluster at 086ba41; runs/2026-12-24-cluster-spine-clock.rst |
+| Packet clock at SS, top | 1.120 ns, met after extraction | global route after repair +3.0 ps, hold +10.0 ps at FF (global-route parasitics); not extracted | make BLOCK=ppe_cluster at bcdd4de; runs/2026-12-25-cluster-current-engine.rst |
 | Issue select reserve | at least 200 ps | 300.7 ps | scripts/reserve_slack.tcl on the engine placed at ea4b09c |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
 | Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run, engine run at ea4b09c, and in CI |
 | Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.41, 2.87, 2.50 cycles at 3, 4, 5) | runs/2026-12-23-sizing.rst |
 | Cells per engine | about 26,000 | 25,933 routed | engine built at ea4b09c |
-| Top cells | about 18,000 | 19,069 synthesized, 38,924 after global route repair | make BLOCK=ppe_cluster at 086ba41 |
-| Cells in total | about 226,000 | 246,388 (8 x 25,933 routed + 38,924 at global route) | the two runs above |
+| Top cells | about 18,000 | 37,925 after global route repair | make BLOCK=ppe_cluster at bcdd4de |
+| Cells in total | about 226,000 | 245,389 (8 x 25,933 routed + 37,925 at global route) | the two runs above |
 | SRAM macros | 24 | 24 (3 an engine) | synthesis |
 | Engine utilization | 46% on the routed database | 45.6% | engine sign-off run |
 | Channels between engines | at most 12 um | 10.368 um | cluster floorplan |
@@ -56,7 +56,7 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Scan chains | at most 800 flops, 10 an engine | engine 10 of 695, top 8 of 782 or 783 and 1 of 152 | place reports |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | engine sign-off run; top at 21a2792 and in CI |
 | Mutants | 26 of 30 and 14 of 20 | engine 28 and 19, top 29 and 20 | engine sign-off run; top at 21a2792 and in CI |
-| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top's first router pass leaves 19,527 violations | runs above |
+| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top's detailed route ends with 1 violation (one net) after 20 passes | runs above |
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top not run | engine sign-off run |
 | Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top not run | engine sign-off run |
 | Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final engine database of ea4b09c (10 chains) and the placed top; floorplan check passes on the engine placed at ea4b09c; flat timing has run on estimated parasitics only | scripts/ and Makefile targets; doc/verification.rst |
@@ -114,11 +114,12 @@ sign-off and is not part of this repository.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks at both levels, the engine through placement with its checks, the floorplan check and its bad input, the early sign-off of both levels, the reserve slack of the issue select, and the four-state and scan shift simulations with their bad inputs |
 | `make BLOCK=ppe_engine finish views` | the engine through synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, the final database and GDS, and its LEF and Liberty views, one session a corner (build/ppe_engine) |
-| `make BLOCK=ppe_cluster finish` | the top on the engine's routed views, with the engine's GDS merged; it first runs the engine's own make. `ENGINE_VIEWS=` on the command line keeps the engine's views as they are |
+| `make BLOCK=ppe_cluster finish` | the top on the engine's routed views, with the engine's GDS merged; it first runs the engine's own make. `ENGINE_VIEWS=` on the command line keeps the engine's views as they are, and leaves them out of the stage stamps |
 | `make handoff` | the views of both levels in build/handoff (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC by mode, pin order) |
 | `make signoff` | both levels rebuilt, `signoff run` at each level, flat timing, the scan shift and four-state simulations and each own check's bad input |
 | `scripts/size_contexts.sh` | trial synthesis and workload run at 3, 4 and 5 contexts |
 
 `build/` may be a link to a scratch folder. Each stage saves its database there and runs again only when the content
-of its inputs changes. Each level pins its thread count (12 for the engine, 8 for the top), which the stamps record.
+of its inputs changes. Each level pins its thread count (12 for the engine, 8 for the top and 14 for the top's detailed route), which the
+stamps record.
 The global route stage draws its congestion map with `convert`.
