@@ -13,7 +13,7 @@ endif
 ifeq ($(BLOCK),ppe_cluster)
 ROUTE_THREADS ?= 14
 else
-ROUTE_THREADS ?= $(THREADS)
+ROUTE_THREADS := $(THREADS)
 endif
 BUILD ?= build/$(BLOCK)
 RTL ?= rtl/ppe_pkg.sv $(filter-out rtl/ppe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -102,13 +102,13 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/global_route.log $(GLOBAL_ROUTE_SCRIPT)
 
 $(BUILD)/route.stamp $(BUILD)/route.odb: private THREADS = $(ROUTE_THREADS)
-$(BUILD)/route.stamp: $(ROUTE_SCRIPT) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(AFTER_PLACE) $(BUILD)/global_route.odb FORCE
+$(BUILD)/route.stamp: $(ROUTE_SCRIPT) $(ROUTE_REPAIR) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(AFTER_PLACE) $(BUILD)/global_route.odb FORCE
 	$(stamp)
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/route.log $(ROUTE_SCRIPT)
 
 # the last violations are repaired on the routed database with extracted wires
-$(BUILD)/eco.stamp: $(ECO_SCRIPT) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(AFTER_PLACE) $(BUILD)/route.odb FORCE
+$(BUILD)/eco.stamp: $(ECO_SCRIPT) $(ECO_PARTS) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(AFTER_PLACE) $(BUILD)/route.odb FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(OPENROAD) -log $(BUILD)/logs/eco.log $(ECO_SCRIPT)

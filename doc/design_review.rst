@@ -114,7 +114,8 @@ specification. A row stays open until the test or run that covers it has passed.
      - passed: pin sides and layers held by the floorplan check, and the top's global route ends with no overflow
        before and after repair, on the 124.2 um spine with 35% of M2 and 25% of M3 held back (make BLOCK=ppe_cluster
        at bcdd4de). The table nets cross the engines on M7. The detailed route ends with one violation, a short of
-       one spine net with an engine's M6 obstruction
+       one spine net with an engine's M6 obstruction at a channel's mouth, which the route stage's repair moves into
+       the channel (runs/2026-12-25-cluster-route-repair.rst)
    * - DR-13
      - An engine holds about 6,500 flops with five contexts, more than eight chains of 650 can take.
      - minor

@@ -102,13 +102,13 @@ E1, E2, E5 and E6. The markers by 30 um bin after the second pass:
 
 The last marker is one net of the table arbiter's response valids, rsp_valid[7], which joins two cells in the spine
 near the south engines' pin edge (_27374_ at y 149.9 um and the buffer place33212 at y 148.8 um). Its M6 wire turns
-inside the outline of u_engine_5 and meets the engine's M6 obstruction and VDD:
+inside the outline of u_engine_5 and meets the engine's M6 obstruction:
 
 ::
 
   violation type: Short
     srcs: inst:u_engine_5 net:rsp_valid\[7\]
-    bbox = (300.6610, 138.3040) - (300.9120, 138.3360) on Layer M6
+    bbox = (300.6610, 137.3440) - (300.9120, 137.3760) on Layer M6
 
 Why the router took that net into the engine's outline has not been found. Nothing after the detailed route ran:
 the ECO, the final database, extraction, GDS, views and the full sign-off run of the top.

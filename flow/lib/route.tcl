@@ -14,6 +14,12 @@ detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step $drc
 set violations [drt::detailed_route_num_drvs]
 save_stage route_wires
 
+# a level can mend the router's last markers by editing those nets' wires
+set route_repair flow/$::env(BLOCK)/route_repair.tcl
+if {$violations && [file exists $route_repair]} {
+  source $route_repair
+}
+
 # the kit's technology has no antenna rules, so this only confirms that nothing is found
 set antennas [check_antennas -report_file $out/reports/route_antennas.txt]
 

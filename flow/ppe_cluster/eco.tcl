@@ -11,6 +11,16 @@ proc read_extracted {} {
     read_spef -corner $corner $::out/eco.spef
   }
 }
+proc routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out/eco.spef
@@ -24,22 +34,27 @@ write_report eco_timing_before.txt [corner_report "routed, before the ECO"]
 # keep each cell's footprint and pins, and the extracted parasitics stay true. Hold repair and slew repair need new
 # cells and their routes, which this stage does not make.
 remove_fillers
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+set routed [routed_nets]
+file delete $out/eco_swaps.txt
+exec openroad -no_init -exit -threads $::env(THREADS) -log $out/logs/eco_swaps.log flow/ppe_cluster/eco_swaps.tcl >@stdout
 set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set old [[ord::get_db] findMaster [dict get $before [$inst getName]]]
-  if {$old ne $master} {
-    incr swapped
-    if {[$old getWidth] != [$master getWidth]} {
-      error "[$inst getName] changed its width from [$old getName] to [$master getName]"
-    }
+set channel [open $out/eco_swaps.txt]
+while {[gets $channel line] >= 0} {
+  lassign $line name old new
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[ord::get_db] findMaster $new]
+  if {[[$inst getMaster] getName] ne $old || [[$inst getMaster] getWidth] != [$master getWidth]} {
+    error "$name: swap from $old to $new does not fit [[$inst getMaster] getName]"
   }
+  $inst swapMaster $master
+  incr swapped
 }
+close $channel
+if {[routed_nets] != $routed} {
+  error "the swaps left [routed_nets] routed nets of $routed"
+}
+# a swap keeps the wires, so the extracted parasitics hold for the swapped cells' nets too
+read_extracted
 fill_rows
 global_connect
 check_placement -verbose

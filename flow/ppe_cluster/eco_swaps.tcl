@@ -1,0 +1,34 @@
+source flow/lib/stage.tcl
+source flow/lib/corners.tcl
+source flow/ppe_cluster/clock.tcl
+source flow/ppe_cluster/route.tcl
+load_corners route
+set_kit_rc
+dont_use_cells
+
+foreach corner $corners {
+  read_spef -corner $corner $out/eco.spef
+}
+read_built_constraints func
+free_scan_enable
+foreach corner $corners {
+  read_spef -corner $corner $out/eco.spef
+}
+
+# The incremental global route that the repair needs drops the detailed wires of every net it touches, so this
+# session only chooses the swaps and writes them out, and the ECO applies them to its own copy of the route.
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+set channel [open $out/eco_swaps.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $before [$inst getName]]} {
+    puts $channel "[$inst getName] [dict get $before [$inst getName]] $master"
+  }
+}
+close $channel
