@@ -103,7 +103,8 @@ specification. A row stays open until the test or run that covers it has passed.
      - ir check of sign-off at both levels
      - open: the engine passes, at 0.35% on VDD and 0.36% on VSS, since its rows beside the banks' pin edges start at
        an M5 strap pair (full sign-off run of the engine built at ea4b09c). Its earlier runs read 0.77% and 0.76% on
-       VSS at the start of a row with no strap. The top has not been run
+       VSS at the start of a row with no strap. The top's first full sign-off run (top built at 42d31ed) gives 6.59%
+       on VSS at the clock buffer of u_engine_3's clock pin, against its 2.5%, and VDD within its limit
    * - DR-12
      - The table ports carry 414 signals, and a 10 um channel has about 440 usable vertical tracks on M3, M5 and M7
        and only 208 M5 pin sites at its mouth.

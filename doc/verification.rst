@@ -171,10 +171,12 @@ from all ones, with the rest of the cluster as RTL, and in the engine's first fu
 every one of them stopped at the first clock edge on the collector's one-hot select assertion, before any reset had
 been seen. The guards above were added for this, and the assertions' rules are unchanged. Gate-level simulation
 (24 of 24 runs), equivalence (with scan_en at 0) and crossings pass on the routed engine built at commit ea4b09c. The
-four-state simulation passes (5,045 checks) and fails on its faulty RTL. The scan shift simulation passes on that
-engine's final database (10 chains of 695) and on the placed top (9 chains), and fails on its three broken netlists.
-The floorplan check passes on the placed engine and fails on its bad input. Flat timing has run only on netlists with
-estimated parasitics, since the top is not yet routed, and its bad inputs have not run on extracted files.
+four-state simulation passes (5,045 checks) and fails on its faulty RTL. The scan shift simulation passes on the
+final databases of both levels built at commit 42d31ed (10 engine chains of 694 or 695 flops, and 9 top chains), and
+fails on its three broken netlists. The floorplan check passes on the placed engine and fails on its bad input. Flat
+timing has run on the final databases of both levels at 42d31ed, and all eight sessions fail: the top's own hold and
+port misses, and hold into the engines at FF that is 61.7 ps worse flat than with the engines' views
+(runs/2026-12-25-cluster-route-repair.rst). Its bad inputs have not been run on these files.
 
 Icarus does not evaluate the RTL's concurrent assertions, so the four-state run checks the outputs only. The scan
 shift simulation is zero-delay on placed netlists, and shift timing is left to the timing analysis of the shift mode.

@@ -113,3 +113,93 @@ The final stage wrote the database, DEF, netlist and SPEF, and the GDS merged th
 scan shift simulation on the final netlists (``SCAN_STAGE=final scripts/scan_shift.sh ppe_engine ppe_cluster``)
 passed at both levels: 10 chains of 694 to 695 flops in the engine, and 9 chains at the top, 8 of pkt_clk with 782
 or 783 flops each and 1 of ring_clk with 152.
+
+Flat timing (``make flat-timing``) ran its eight sessions on the final databases of both levels, and all eight fail
+(runs/excerpts/ppe_cluster_flat_timing.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Engines as Liberty views
+     - Engines flat (netlist and SPEF)
+   * - func, SS
+     - setup -1.5 ps (tbl1_req_key[16]), hold +2.2 ps
+     - setup -1.5 ps, hold +2.2 ps
+   * - func, FF
+     - hold -16.4 ps, 38 endpoints
+     - hold -30.3 ps, 329 endpoints
+   * - shift, SS
+     - hold -61.1 ps, 4 endpoints
+     - hold -61.1 ps, 4 endpoints
+   * - shift, FF
+     - hold -50.3 ps, 48 endpoints
+     - hold -50.3 ps, 63 endpoints
+
+At FF the flat run finds hold into the engines at -30.3 ps, where the engines' Liberty views give +31.4 ps, a
+difference of 61.7 ps. The worst flat path runs from the dispatcher's bus_sel[6] into u_engine_6's header buffer
+(u_engine_6/u_hdr_buffer.prog_write), whose clock arrives 87 ps after the launching register's. Engines 0, 4, 5 and 6
+miss, 1, 2, 3 and 7 do not. The cause of the difference between the views and the flat netlist has not been found.
+The shift-mode misses are the ring crossing's synchronizer (u_ring_node.request into u_req_sync.stage[0]), which the
+shift constraints timed for hold, and the same input registers as in the functional mode.
+
+Sign-off
+--------
+
+The engine's full run was repeated on the same GDS and RTL, so that the top's levels check has a run to read, and
+gave SIGNOFF PASS with the figures of commit 769aebb (setup +12.4 ps, hold +3.5 ps). The top's first full run
+(``signoff run signoff/ppe_cluster.toml -j 8 --record``, patience 4) on the final database of 42d31ed took about
+3 h. Its failing checks, from runs/excerpts/ppe_cluster_signoff.txt:
+
+::
+
+  FAIL  crossings    1 of 2 items passed
+        fail unlisted/func: 1311 crossings with no [[crossing]] entry
+  FAIL  lvs          6 of 7 items passed
+        fail gds/wires: 13 wires, vias or pins of the database are missing from the GDS
+  FAIL  electrical   0 of 13 items passed
+        fail slew/func/SS: 1107 pins over; worst place34452/A 0.6784 ns (at most 0.32)
+  FAIL  slack        36 of 42 items passed
+        fail output_setup/func/SS: -0.00152 ns, u_table_arb.g_request[1].key[16]$_SDFF_PN0_/QN to tbl1_req_key[16]
+        fail hold/func/FF: -0.016363 ns, tbl1_rsp_data[50] to u_table_arb.rsp_pin_data[114]$_SDFF_PN0_/D; 38 of 18598
+        fail hold/shift/SS: -0.061084 ns, u_ring_node.request$_SDFFE_PN0P_/QN to u_ring_node.u_req_sync.stage[0]$_DFF_P_/D
+  FAIL  clocks       13 of 16 items passed
+        fail port_skew/func/SS/pkt_clk: 0.062011 ns (at most 0.056); 55 of 2353 port registers over
+        fail slew/func/TT: 183.61 ps (at most 60), u_collect.res_sel[7]$_SDFF_PN0_/CLK; 90 of 6428 pins over
+  FAIL  constrained  18 of 19 items passed
+        fail crossings/func: pkt_clk to ring_clk: no bound on the paths to u_ring_node.ring_out_data[13]$_SDFF_PN0_/SI
+  FAIL  ir           1 of 2 items passed
+        fail drop/VSS: 6.5879 % (at most 2.5), 46.1 mV at clkbuf_u_engine_3 (541.35, 268.92)
+  FAIL  drc          2 of 8 items passed
+        fail rule/V1.M2.EN.2: 27082 of 'enclosure of V1 by M2 on one side : 5nm'; stock blocks have none
+        fail rule/M3.S.6: 2081 of 'Min. corner-to-corner spacing between two M3 : 20nm'; stock blocks have none
+
+Lock, size, structure, design, equivalence, bench, coverage, gate-level simulation, RTL comparison, mutants, grid,
+macros, placement, parasitics, corners, exceptions, SDC and power passed. The DRC deck ran on 521 of the die's 2,604
+windows, as the command draws them. The routing check had not reported when this record was written.
+
+What each miss means, and what follows from it:
+
+- Crossings: the top's configuration listed no crossing. The ring access handshake (request and acknowledge, and
+  each half's reset state, through ppe_sync), the held access registers and read data, the packet reset and the two
+  scan paths are now listed with their schemes, and ``signoff run ... --only crossings`` with them passes (8 of 8).
+- Constrained: scan_in[8] feeds the ring clock's chain, while the functional constraints give every scan_in port
+  the packet clock and a false path. The fix is in the functional constraints, which every stage of the top reads,
+  so it waits for the next rebuild of the top.
+- Hold in shift mode: the shift constraints timed the ring crossing for hold. They now carry the same hold
+  exception as the functional mode, with its reason. A run of the slack check with it
+  (``--only slack,sdc,exceptions,constrained,crossings``) passes shift mode at SS and leaves in shift mode only the
+  functional mode's input register misses at TT and FF.
+- Hold at FF and TT, slew, capacitance, clock slew and port skew: the routed top against its global routes. The
+  global route stage repairs setup and hold, but not slew, on global-route parasitics, and the worst nets run along
+  the north pin edge (place34452's input net: 364 um of wire for a BUFx3 and two sinks, the farther 173 um away).
+  These need repair before the detailed route, since the ECO keeps every wire.
+- IR on VSS: 6.59% at the clock buffer of u_engine_3's clock pin, in the east half of the spine. Not yet analysed.
+- DRC and the GDS comparison: 13 M2 shapes of the database are missing from the stream, and the top's own wiring
+  breaks five rules that a stock block does not, most of them in the spine at x 275 to 290 um, y 249 to 259 um. The
+  engine's stream from the same deck and flow has none, so the cause lies in the top's route or its stream. Not yet
+  traced.
+
+Not run in this session: a second full run with the crossing entries and the shift constraints, make signoff and
+make handoff from a clean checkout, and a hold repair of the top (it needs new cells and a new detailed route of
+about 3 h 40 min).

@@ -279,6 +279,15 @@ the stage reaches them.
      - 0 before and after repair
      - 19,834 after the first pass, 1 at the end
      - 5,826.6, 37,925 cells
+   * - Top: route repair of the last marker, ECO by threshold swaps, final database and first full sign-off (:doc:`2026-12-25-cluster-route-repair`)
+     - ppe_cluster
+     - final database, GDS, full sign-off run
+     - -132.2 routed, +2.0 after 12 swaps (extracted); sign-off -1.5 at one output port
+     - 0.0 after the swaps
+     - -17.0 at FF (39 endpoints)
+     - 0
+     - 1 router marker, repaired; sign-off DRC fails on five rules and 13 missing M2 shapes
+     - 5,826.6, 37,925 cells
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

@@ -52,3 +52,10 @@ set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# clock crossings
+# Every crossing between the two clocks ends at a synchronizer's first stage, which is outside the chains, or at a
+# scan flop, which takes its scan input while the chains shift. What a crossing delivers during shift is never
+# shifted out, so the crossings have no hold check here, as in the functional mode.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pkt_clk]
+set_false_path -hold -from [get_clocks pkt_clk] -to [get_clocks ring_clk]

@@ -16,14 +16,16 @@ passed (runs/2026-12-24-engine-signoff-budget.rst). The run before it, at ea4b09
 configuration: stale rows of signoff/pending and the port budgets, which had not yet been given the functional inputs'
 60 ps minimum that the engine's constraints now take.
 
-The top's spine is now 124.2 um high, the engines take the clock from a branch of their own, and the global route
-stage repairs on the global routes (runs/2026-12-24-cluster-spine-clock.rst). The top is now built by make on the
-current engine's views. Its global route has no overflow and meets setup (+3.0 ps) and hold (+10.0 ps at FF) with
-global-route parasitics, and its detailed route went from 19,834 violations after the first pass to one after 20
-passes (3 h 37 min on 14 threads). The one left is a short of a single net, rsp_valid[7], with an engine's M6
-obstruction, so the route stage stopped (runs/2026-12-25-cluster-current-engine.rst). The top therefore has no routed
-database, GDS or full sign-off run yet. signoff/pending lists no row, because the engine's misses are cleared and the
-top has had no full run.
+The top's spine is 124.2 um high, the engines take the clock from a branch of their own, and the global route
+stage repairs on the global routes (runs/2026-12-24-cluster-spine-clock.rst). The top is built by make on the current
+engine's views. Its detailed route ends with one marker after 20 passes, a net whose via stack the router left over
+u_engine_5's edge, and the route stage's repair moves that net's M7 column into the channel
+(runs/2026-12-25-cluster-current-engine.rst, runs/2026-12-25-cluster-route-repair.rst). The ECO's 12 threshold
+swaps, which keep every wire, bring setup at SS from -132.2 ps to +2.0 ps with extracted parasitics. The top then has
+a final database, SPEF and a GDS with the engines merged, built at commit 42d31ed. It is not signed off: hold at FF
+misses by up to 17.0 ps on 39 register inputs, 1,108 pins exceed the 320 ps slew limit on long spine nets, and its
+first full sign-off run fails on slack, electrical limits, clock slew and port skew, one unbounded crossing, IR drop
+on VSS (6.59%), DRC and a GDS comparison. signoff/pending lists each miss with its figure.
 
 The RTL is frozen at commit 98b0fb1. From then on an RTL change needs a reason from a report, a review or a failing
 test. At freeze the engine holds 25,335 standard cells of 4,693.0 um2, 2,564 tap cells of 74.8 um2 and three
@@ -41,26 +43,26 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 |---|---|---|---|
 | Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +12.4 ps | full sign-off runs of the engine built at ea4b09c; runs/2026-12-24-engine-signoff-budget.rst |
 | Hold at FF, engine | met after extraction | sign-off +3.5 ps in both modes | same run |
-| Packet clock at SS, top | 1.120 ns, met after extraction | global route after repair +3.0 ps, hold +10.0 ps at FF (global-route parasitics); not extracted | make BLOCK=ppe_cluster at bcdd4de; runs/2026-12-25-cluster-current-engine.rst |
+| Packet clock at SS, top | 1.120 ns, met after extraction | sign-off -1.5 ps at one output port (tbl1_req_key[16]); the final stage's own report +2.0 ps | full sign-off run of the top built at 42d31ed; runs/2026-12-25-cluster-route-repair.rst |
 | Issue select reserve | at least 200 ps | 300.7 ps | scripts/reserve_slack.tcl on the engine placed at ea4b09c |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
 | Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run, engine run at ea4b09c, and in CI |
 | Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.41, 2.87, 2.50 cycles at 3, 4, 5) | runs/2026-12-23-sizing.rst |
 | Cells per engine | about 26,000 | 25,933 routed | engine built at ea4b09c |
-| Top cells | about 18,000 | 37,925 after global route repair | make BLOCK=ppe_cluster at bcdd4de |
-| Cells in total | about 226,000 | 245,389 (8 x 25,933 routed + 37,925 at global route) | the two runs above |
+| Top cells | about 18,000 | 37,925 routed | top built at 42d31ed |
+| Cells in total | about 226,000 | 245,389 (8 x 25,933 + 37,925, both routed) | the engine and top builds above |
 | SRAM macros | 24 | 24 (3 an engine) | synthesis |
 | Engine utilization | 46% on the routed database | 45.6% | engine sign-off run |
 | Channels between engines | at most 12 um | 10.368 um | cluster floorplan |
-| SLVT share | at most 25% a level | engine 1.0% routed, top 2.6% at global route | area reports of the runs above |
-| Scan chains | at most 800 flops, 10 an engine | engine 10 of 695, top 8 of 782 or 783 and 1 of 152 | place reports |
+| SLVT share | at most 25% a level | engine 1.0%, top 2.7%, both routed | area reports of the final databases |
+| Scan chains | at most 800 flops, 10 an engine | engine 10 of 694 or 695, top 8 of 782 or 783 and 1 of 152 | scan shift simulation on the final databases at 42d31ed |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | engine sign-off run; top at 21a2792 and in CI |
 | Mutants | 26 of 30 and 14 of 20 | engine 28 and 19, top 29 and 20 | engine sign-off run; top at 21a2792 and in CI |
-| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top's detailed route ends with 1 violation (one net) after 20 passes | runs above |
-| Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top not run | engine sign-off run |
-| Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top not run | engine sign-off run |
-| Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final engine database of ea4b09c (10 chains) and the placed top; floorplan check passes on the engine placed at ea4b09c; flat timing has run on estimated parasitics only | scripts/ and Makefile targets; doc/verification.rst |
-| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks); top: lock, design, bench, coverage and mutants pass in CI, the rest has not run | full sign-off run of the engine at 769aebb, runs/2026-12-24-engine-signoff-budget.rst; CI |
+| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top on M2 to M7, with its one router marker mended by the route stage's repair | runs/2026-12-25-cluster-route-repair.rst |
+| Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top VSS 6.59% (at clkbuf_u_engine_3), VDD within | sign-off runs of both levels; runs/2026-12-25-cluster-route-repair.rst |
+| Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top: setup -1.5 ps at one output port, hold -16.4 ps at FF (38 endpoints) and -61.1 ps in shift at the ring crossing | sign-off runs of both levels |
+| Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing fails in all eight sessions on the final databases (hold -30.3 ps into the engines at FF, flat) | scripts/ and Makefile targets; doc/verification.rst; runs/excerpts/ppe_cluster_flat_timing.txt |
+| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); top: first full run fails on slack, electrical, clocks, constrained, crossings, ir, drc and lvs, and passes the rest that had reported | full sign-off runs of both levels on 2026-12-25; signoff/pending |
 
 The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
 specification's estimates of 26,000 and 18,000. Sign-off allows 1.5 times that figure after synthesis, so its size
@@ -84,6 +86,8 @@ typical-only timing views, so these are estimates.
 ```
 
 ![Placement density of the top](runs/ppe_cluster_place.png)
+
+![Routed top: table nets on M7 over E1 and E2, ring, scan and clock nets over E5 and E6](runs/ppe_cluster_route.png)
 
 ![Global-route congestion of the engine, blue empty to red full](runs/ppe_engine_global_route_congestion.png)
 
