@@ -174,9 +174,16 @@ gave SIGNOFF PASS with the figures of commit 769aebb (setup +12.4 ps, hold +3.5 
         fail rule/V1.M2.EN.2: 27082 of 'enclosure of V1 by M2 on one side : 5nm'; stock blocks have none
         fail rule/M3.S.6: 2081 of 'Min. corner-to-corner spacing between two M3 : 20nm'; stock blocks have none
 
+  FAIL  routing      4 of 23 items passed
+        fail rules/Corner_Spacing/M3: 2682 in .../routing/violations.txt
+        fail rules/Corner_Spacing/M4: 1958 in .../routing/violations.txt
+  SIGNOFF FAIL ppe_cluster (not signed off): 20 passed; failed: crossings, routing, ir, drc, lvs, slack, clocks,
+  electrical, constrained
+
 Lock, size, structure, design, equivalence, bench, coverage, gate-level simulation, RTL comparison, mutants, grid,
-macros, placement, parasitics, corners, exceptions, SDC and power passed. The DRC deck ran on 521 of the die's 2,604
-windows, as the command draws them. The routing check had not reported when this record was written.
+macros, placement, parasitics, corners, exceptions, SDC, power, levels and goals passed. The DRC deck ran on 521 of
+the die's 2,604 windows, as the command draws them. The run's figures are in runs/signoff.csv (power 225.3 mW,
+wire length 2,383,900 um).
 
 What each miss means, and what follows from it:
 
@@ -197,8 +204,15 @@ What each miss means, and what follows from it:
 - IR on VSS: 6.59% at the clock buffer of u_engine_3's clock pin, in the east half of the spine. Not yet analysed.
 - DRC and the GDS comparison: 13 M2 shapes of the database are missing from the stream, and the top's own wiring
   breaks five rules that a stock block does not, most of them in the spine at x 275 to 290 um, y 249 to 259 um. The
-  engine's stream from the same deck and flow has none, so the cause lies in the top's route or its stream. Not yet
-  traced.
+  route database holds 74,304 patch rectangles of the router in 29,779 nets, and the ECO and final databases hold
+  none: the ECO extracted its wires in the session that saved the ECO database, and extraction drops the patches
+  (the final stage already writes its database ahead of its extraction for this reason). Without the patches the
+  stream misses M2 around V1 cuts, which is the enclosure rule's 27,082 markers, and the routing check's corner
+  spacing and end-of-line markers come from the same database. The ECO now extracts, times and chooses its swaps in
+  a session of its own, and stops if the count of wires or patches changes. Rebuilt with it, the ECO and final
+  databases keep all 74,304 patches, and the top cell of the stream holds 195,088 M2 shapes against 155,564 before
+  (M3 268,912 against 259,811). Timing is unchanged (+2.0 ps setup at SS, -17.0 ps hold at FF). DRC, LVS and the
+  routing check have not been run on the rebuilt database.
 
 Not run in this session: a second full run with the crossing entries and the shift constraints, make signoff and
 make handoff from a clean checkout, and a hold repair of the top (it needs new cells and a new detailed route of

@@ -286,7 +286,7 @@ the stage reaches them.
      - 0.0 after the swaps
      - -17.0 at FF (39 endpoints)
      - 0
-     - 1 router marker, repaired; sign-off DRC fails on five rules and 13 missing M2 shapes
+     - 1 router marker, repaired; sign-off DRC fails on five rules and 13 missing M2 shapes (router patches dropped by the ECO's extraction, since kept)
      - 5,826.6, 37,925 cells
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives

@@ -1,4 +1,18 @@
 name,figure,value
+ppe_cluster,bench_header_interval_cycles,2.43
+ppe_cluster,cell_area_um2,5826.59
+ppe_cluster,core_area_um2,252336
+ppe_cluster,die_area_um2,254552
+ppe_cluster,excepted_endpoints,644
+ppe_cluster,exceptions,12
+ppe_cluster,hold_slack_ns,-0.061084
+ppe_cluster,max_delays_ns,1.12
+ppe_cluster,period_ns,1.12
+ppe_cluster,power_mw,225.246
+ppe_cluster,setup_slack_ns,-0.00152
+ppe_cluster,synth_cells,19069
+ppe_cluster,timed_endpoints,39699
+ppe_cluster,wire_length_um,2.38389e+06
 ppe_engine,bench_header_interval_cycles,2.43
 ppe_engine,cell_area_um2,4669.52
 ppe_engine,core_area_um2,20323.4

@@ -11,32 +11,40 @@ proc read_extracted {} {
     read_spef -corner $corner $::out/eco.spef
   }
 }
-proc routed_nets {} {
-  set count 0
+# wires and the router's patch rectangles, which must all reach the final database and its stream
+proc wire_counts {} {
+  set nets 0
+  set patches 0
+  set decoder [odb::dbWireDecoder]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      incr count
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr nets
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_RECT} {
+        incr patches
+      }
     }
   }
-  return $count
+  return [list $nets $patches]
 }
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out/eco.spef
-read_extracted
-read_built_constraints func
-free_scan_enable
-read_extracted
-write_report eco_timing_before.txt [corner_report "routed, before the ECO"]
 
 # The top's detailed route takes hours, so its ECO keeps every wire. Setup is mended by threshold swaps alone, which
 # keep each cell's footprint and pins, and the extracted parasitics stay true. Hold repair and slew repair need new
 # cells and their routes, which this stage does not make.
+# Extraction drops the router's patch rectangles from the database it runs on (74,304 of them, and the stream then
+# broke the M2 enclosure of 27,082 V1 cuts), so the swaps are chosen and the wires extracted in a session of their own.
 remove_fillers
-set routed [routed_nets]
-file delete $out/eco_swaps.txt
+set wires [wire_counts]
+file delete $out/eco_swaps.txt $out/eco.spef
 exec openroad -no_init -exit -threads $::env(THREADS) -log $out/logs/eco_swaps.log flow/ppe_cluster/eco_swaps.tcl >@stdout
+read_extracted
+read_built_constraints func
+free_scan_enable
+read_extracted
 set swapped 0
 set channel [open $out/eco_swaps.txt]
 while {[gets $channel line] >= 0} {
@@ -50,8 +58,8 @@ while {[gets $channel line] >= 0} {
   incr swapped
 }
 close $channel
-if {[routed_nets] != $routed} {
-  error "the swaps left [routed_nets] routed nets of $routed"
+if {[wire_counts] ne $wires} {
+  error "the swaps changed the routed nets and patches from $wires to [wire_counts]"
 }
 # a swap keeps the wires, so the extracted parasitics hold for the swapped cells' nets too
 read_extracted

@@ -6,6 +6,9 @@ load_corners route
 set_kit_rc
 dont_use_cells
 
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/eco.spef
 foreach corner $corners {
   read_spef -corner $corner $out/eco.spef
 }
@@ -14,6 +17,7 @@ free_scan_enable
 foreach corner $corners {
   read_spef -corner $corner $out/eco.spef
 }
+write_report eco_timing_before.txt [corner_report "routed, before the ECO"]
 
 # The incremental global route that the repair needs drops the detailed wires of every net it touches, so this
 # session only chooses the swaps and writes them out, and the ECO applies them to its own copy of the route.

@@ -25,7 +25,9 @@ swaps, which keep every wire, bring setup at SS from -132.2 ps to +2.0 ps with e
 a final database, SPEF and a GDS with the engines merged, built at commit 42d31ed. It is not signed off: hold at FF
 misses by up to 17.0 ps on 39 register inputs, 1,108 pins exceed the 320 ps slew limit on long spine nets, and its
 first full sign-off run fails on slack, electrical limits, clock slew and port skew, one unbounded crossing, IR drop
-on VSS (6.59%), DRC and a GDS comparison. signoff/pending lists each miss with its figure.
+on VSS (6.59%), routing rules, DRC and a GDS comparison. The last three came from router patches that the ECO's
+extraction had dropped from its database. The ECO now keeps them, and the top was rebuilt with it, but those checks
+have not been run again. signoff/pending lists each miss with its figure.
 
 The RTL is frozen at commit 98b0fb1. From then on an RTL change needs a reason from a report, a review or a failing
 test. At freeze the engine holds 25,335 standard cells of 4,693.0 um2, 2,564 tap cells of 74.8 um2 and three
@@ -62,7 +64,7 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top VSS 6.59% (at clkbuf_u_engine_3), VDD within | sign-off runs of both levels; runs/2026-12-25-cluster-route-repair.rst |
 | Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top: setup -1.5 ps at one output port, hold -16.4 ps at FF (38 endpoints) and -61.1 ps in shift at the ring crossing | sign-off runs of both levels |
 | Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing fails in all eight sessions on the final databases (hold -30.3 ps into the engines at FF, flat) | scripts/ and Makefile targets; doc/verification.rst; runs/excerpts/ppe_cluster_flat_timing.txt |
-| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); top: first full run fails on slack, electrical, clocks, constrained, crossings, ir, drc and lvs, and passes the rest that had reported | full sign-off runs of both levels on 2026-12-25; signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); top: first full run fails on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs, and passes the other 20 checks | full sign-off runs of both levels on 2026-12-25; signoff/pending |
 
 The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
 specification's estimates of 26,000 and 18,000. Sign-off allows 1.5 times that figure after synthesis, so its size
