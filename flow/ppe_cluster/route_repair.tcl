@@ -71,32 +71,81 @@ proc move_column {name old_x new_x rows} {
   return "$name: M7 column from x [expr {$old_x / 1000.0}] to [expr {$new_x / 1000.0}] um, $moved points"
 }
 
-# every marker that the router left must belong to a net that is repaired here
-set repaired {}
-set text "route repair\n"
-foreach {name old_x new_x rows} $column_moves {
-  append text "  [move_column $name $old_x $new_x $rows]\n"
-  lappend repaired $name
-}
-set markers 0
-set left 0
-set channel [open $out/reports/route_drc.rpt]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    incr markers
-    set known 0
-    foreach source [split [string trim $sources]] {
-      if {[regsub {^net:} $source {} net] && $net in $repaired} {
-        set known 1
+# the signal nets that each marker of the last pass names
+proc marker_nets {report} {
+  set markers {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets {}
+      foreach source [split [string trim $sources]] {
+        if {[regsub {^net:} $source {} net] && $net ni {VDD VSS}} {
+          lappend nets $net
+        }
       }
-    }
-    if {!$known} {
-      incr left
+      lappend markers $nets
     }
   }
+  close $channel
+  return $markers
 }
-close $channel
-append text [format "  router markers      %d\n" $markers]
+
+set markers [marker_nets $out/reports/route_drc.rpt]
+set marked [lsort -unique [concat {*}$markers]]
+set text "route repair\n"
+append text [format "  router markers      %d\n" [llength $markers]]
+
+# a column move applies only where the router left a marker on its net
+set moved {}
+foreach {name old_x new_x rows} $column_moves {
+  if {$name in $marked} {
+    append text "  [move_column $name $old_x $new_x $rows]\n"
+    lappend moved $name
+  }
+}
+
+# Markers on other nets are left where the router's last passes kept meeting the same few cells. Those nets lose
+# their wires and are routed again from their guides, with every other wire in place, so the router starts from a
+# different order.
+set rerouted {}
+set left 0
+foreach nets $markers {
+  set open {}
+  set mended 0
+  foreach net $nets {
+    if {$net in $moved} {
+      set mended 1
+    } else {
+      lappend open $net
+    }
+  }
+  if {$mended} continue
+  if {![llength $open]} {
+    incr left
+    continue
+  }
+  lappend rerouted {*}$open
+}
+set rerouted [lsort -unique $rerouted]
+if {[llength $rerouted]} {
+  set block [ord::get_db_block]
+  global_route_layers
+  global_route -start_incremental
+  foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route repair: net $name of a marker not found"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
+  detailed_route -output_drc $out/reports/route_repair_drc.rpt -verbose 1
+  set left [drt::detailed_route_num_drvs]
+}
+append text [format "  nets routed again   %d\n" [llength $rerouted]]
 append text [format "  markers left        %d\n" $left]
 write_report route_repair.txt $text
 set violations $left
