@@ -215,7 +215,9 @@ are the Revision B tests of the verification plan.
        is r + 2 or any later cycle, and the other contexts can then issue later. The example with four ready contexts
        is given. The expectations of Two others ready were right and are restated for even and odd d.
      - Four others ready (d from 19 to 22, f3 = r + 1 against r + 5 for d = 20), Two others ready
-     - open: Four others ready not yet written; Two others ready passes in make bench-b at 7a7b985
+     - passed: Four others ready (20 runs) and Two others ready (15 runs) pass on revision B in make bench-b on
+       7efacc7, and fail in the 5 runs each with d = 20 on revision A with revision B's expectations. signoff has
+       not run revision B's bench
    * - E3
      - Responses for contexts 1 and 2 are at the pins in r, one on each port, context 0 was picked last and no other
        context is ready. The rule makes "the context whose response arrives" a candidate, in the singular, so a
@@ -228,7 +230,9 @@ are the Revision B tests of the verification plan.
        although it lost. The statement that the picks stay those of revision A is limited to a cycle in which no waking
        context is picked.
      - Two responses, no other ready, and Two responses, one spinner, with each context's response on each port
-     - open: the Two responses cases not yet written
+     - passed: Two responses, no other ready and Two responses, one spinner (80 runs each, every ordered pair, d
+       of 30 and 31, both port assignments) pass on revision B in make bench-b on 7efacc7, and all 160 runs fail on
+       revision A with revision B's expectations. signoff has not run revision B's bench
    * - E4
      - Engine 6 took the previous header, so the pointer is 7, and every engine is a candidate. "The first candidate
        at or above the pointer" gives engine 7, but "the lowest candidate when there is none above it" gives engine 0,

@@ -139,12 +139,11 @@ Revision B tests
 ----------------
 
 These directed cases test the rules of the Interface and programming model chapter, section Revision B. They run on
-revision B, and a case that compares the two revisions runs the same stimulus on revision A as well. The cases No
-other context ready, One other ready, Two others ready, the program word in the select cycle and every dispatch limit
-case are written (eco/eco1_tests.patch and eco/eco2_tests.patch) and pass on revision B in ``make bench-b`` at
-7a7b985, where the waking context and dispatch limit cases also fail on revision A as they must. The cases Four
-others ready and the two cases Two responses were added to this plan after the bench was written, and are not
-written yet.
+revision B, and a case that compares the two revisions runs the same stimulus on revision A as well. Every case
+below is written (eco/eco1_tests.patch and eco/eco2_tests.patch). The waking context cases run at the end of the
+arbitration run, and in a run of their own (``+test=eco_issue``) on revision A. Each run of a case prints one line,
+and each case a count (``wake cases four others ready: 20 of 20 as expected for revision B``). Together they take
+about 120 us of simulated time, so they extend the watchdog to 250 us from their start.
 
 The cases of the waking context enable engine 0 alone and watch its ports, with cycle numbers at those ports. Its
 program is:
@@ -204,15 +203,19 @@ one cycle later than d = 20 against a fixed select cycle. The case Four others r
      - f3 = r + 2 in both revisions.
 
 The cases of two responses in one cycle use two waking contexts V and W, and run for every ordered pair of different
-contexts. Before the five headers a preload of eleven headers that do not spin runs to END, with every lookup answered
-and no tbl0_credit pulse, and its results leave. Its 33 lookups leave port 0's credit counter at 0, so the requests of
-the case are carried by port 1, because with engine 0 alone enabled port 0 takes every request while it has credit. V
-gets its L1 response 100 cycles after the last header and W 15 cycles later, so L2 of V is picked in f2V and L2 of W in
-a later cycle f2W, each read from its request pulse. One tbl0_credit pulse puts one L2 request on port 0 and the other
-on port 1. It is given once every L1 request of the case has been granted and before V's L1 response, or, in a second
-run, after V's L2 request has been granted and before W's L1 response. Both L2 responses are timed to be at engine 0's
-lkp_rsp*_ pins in the same cycle r = f2W + d, each on the port that carried its request, for d of 30 and 31. Let X be
-the one of V and W that comes first in the order after the context picked last before r + 1.
+contexts, for d of 30 and 31 and for both port assignments below, 80 runs a case. Before the first of these runs a
+preload of eleven headers that do not spin runs to END, with every lookup answered and no tbl0_credit pulse, and its
+results leave. Its 33 lookups leave port 0's credit counter at 0, because with engine 0 alone enabled port 0 takes every
+request while it has credit, so the requests of the cases are carried by port 1. The table then holds back every port 0
+credit except the single pulse of each run, which that run's request on port 0 uses, so every run starts with port 0 at
+0. The testbench checks this at the start of each run. V gets its L1 response 100 cycles after the last header and W 15
+cycles later, so L2 of V is picked in f2V and L2 of W in a later cycle f2W, each read from its request pulse. One
+tbl0_credit pulse puts one L2 request on port 0 and the other on port 1. It is given once every L1 request of the case
+has been granted and before V's L1 response, or, in a second run, after V's L2 request has been granted and before W's
+L1 response (the runs named port 0 for V and port 0 for W). Both L2 responses are timed to be at engine 0's lkp_rsp*_
+pins in the same cycle r = f2W + d, each on the port that carried its request. The testbench checks that each L2 request
+reached the table on its intended port and that both responses are at the pins in r on that port. Let X be the one of V
+and W that comes first in the order after the context picked last before r + 1.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +288,44 @@ RESULT_COUNT equal to HEADER_COUNT.
        ring_rst_n rises and another from the fifth ring_clk edge on.
      - Dispatch continues under limit 2 through the reset. The first write is lost with no reply and no effect. The
        second answers status 0, the field reads 3 and later headers follow it.
+
+Results
+~~~~~~~
+
+``make bench-b`` on 7efacc7 with the present test patches ends with ``bench-b: 0 of 16 checks failed``. Every case
+passes on revision B, and on revision A with its own expectations. The arbitration run checks 1,285 results in 148 us of
+simulated time and takes 11 s on one thread. On the revision A bench of that build with revision B's expectations
+(``+max_errors=1000`` and no ``+revision=a``), ``+test=eco_dispatch`` ends with 19 errors, and 200 of the 230 runs of
+``+test=eco_issue`` fail as they must:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Case
+     - Runs
+     - Fail on revision A
+   * - No other context ready
+     - 15
+     - 15
+   * - One other ready
+     - 15
+     - 15
+   * - Two others ready
+     - 15
+     - 5 (d = 20)
+   * - Four others ready
+     - 20
+     - 5 (d = 20)
+   * - Program word in the select cycle
+     - 5
+     - 0 (same expectation)
+   * - Two responses, no other ready
+     - 80
+     - 80
+   * - Two responses, one spinner
+     - 80
+     - 80
 
 Status
 ------

@@ -1,6 +1,6 @@
 diff -ruN a/tb/ppe_stimulus_pkg.sv b/tb/ppe_stimulus_pkg.sv
---- a/tb/ppe_stimulus_pkg.sv	2026-12-25 18:25:17.805082886 +0000
-+++ b/tb/ppe_stimulus_pkg.sv	2026-12-25 18:25:17.809758805 +0000
+--- a/tb/ppe_stimulus_pkg.sv	2026-12-25 21:54:53.621367383 +0000
++++ b/tb/ppe_stimulus_pkg.sv	2026-12-25 21:54:53.630517734 +0000
 @@ -48,6 +48,12 @@
    localparam bit [1:0] PATH_SLOW = 2'b10;
    localparam bit [7:0] CODE_ORDER = 8'h4C;
@@ -45,17 +45,18 @@ diff -ruN a/tb/ppe_stimulus_pkg.sv b/tb/ppe_stimulus_pkg.sv
      insn_t word;
      bit [15:0] mask;
 diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
---- a/tb/ppe_tb.sv	2026-12-25 18:25:17.805473889 +0000
-+++ b/tb/ppe_tb.sv	2026-12-25 18:25:17.810094846 +0000
-@@ -106,6 +106,7 @@
+--- a/tb/ppe_tb.sv	2026-12-25 21:54:53.621454266 +0000
++++ b/tb/ppe_tb.sv	2026-12-25 22:20:38.305350332 +0000
+@@ -106,6 +106,8 @@
  
    string test_name;
    int errors;
 +  int max_errors;
++  real time_limit_ns;
    real pkt_period_ns;
    longint pkt_cycle;
    longint ring_cycle;
-@@ -113,7 +114,7 @@
+@@ -113,7 +115,7 @@
    function automatic void fail(string message);
      errors++;
      $display("ERROR at %0.3f ns, pkt cycle %0d, ring cycle %0d: %s", $realtime, pkt_cycle, ring_cycle, message);
@@ -64,7 +65,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
        $finish;
      end
-@@ -225,6 +226,22 @@
+@@ -225,6 +227,23 @@
    int order_contexts[$];
    longint order_cycles[$];
  
@@ -77,6 +78,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +  int engine_request_contexts[$];
 +  longint engine_response_cycles[$];
 +  int engine_response_contexts[$];
++  int engine_response_ports[$];
 +  longint engine_word_cycles[$];
 +  bit word_watch;
 +  logic [63:0] word_request;
@@ -87,15 +89,16 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // pass-through
    logic [559:0] pt_history[3];
    int pt_samples;
-@@ -280,6 +297,7 @@
+@@ -280,6 +299,8 @@
  
    initial begin
      errors = 0;
 +    max_errors = MAX_ERRORS;
++    time_limit_ns = TIME_LIMIT_NS;
      pkt_cycle = 0;
      ring_cycle = 0;
      pkt_rst_n = 1'b0;
-@@ -375,6 +393,7 @@
+@@ -375,6 +396,7 @@
    // packet clock domain of the testbench
    always @(posedge pkt_clk) begin
      pkt_cycle++;
@@ -103,7 +106,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
  
      // first hdr_ready after a packet reset
      if (!pkt_rst_n) begin
-@@ -534,6 +553,7 @@
+@@ -534,6 +556,7 @@
                       describe_result(entry.result)));
      registers.result_count++;
      results_seen++;
@@ -111,7 +114,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      code_counts[entry.result[R_CODE_LO +: 8]]++;
      if (entry.result[R_LIMIT_BIT])
        limit_results++;
-@@ -580,7 +600,7 @@
+@@ -580,7 +603,7 @@
      request.tag = tag;
      request.key = key;
      request.issued = pkt_cycle;
@@ -120,7 +123,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      table_pending.push_back(request);
      lookups_by_engine[engine]++;
      outstanding_by_engine[engine]++;
-@@ -718,6 +738,7 @@
+@@ -718,6 +741,7 @@
    always @(posedge ring_clk) begin
      ring_slot_t slot;
      ring_cycle++;
@@ -128,7 +131,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
  
      if (!ring_rst_n) begin
        ring_reset_edge = ring_cycle;
-@@ -1089,6 +1110,8 @@
+@@ -1089,6 +1113,8 @@
    task automatic test_workload();
      localparam int COUNT = 2000;
      real interval;
@@ -137,7 +140,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      load_reference(8'hFF, reference_length);
      accept_cycles.delete();
      source_gap_max = 0;
-@@ -1098,6 +1121,15 @@
+@@ -1098,6 +1124,15 @@
      wait_drained();
      interval = real'(accept_cycles[COUNT - 101] - accept_cycles[100]) / real'(COUNT - 201);
      $display("FIGURE header_interval_cycles %0.2f", interval);
@@ -153,7 +156,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      if (interval > 3.0)
        fail($sformatf("header_interval_cycles %0.2f is above the goal of 3.0", interval));
      foreach (lookups_by_engine[e])
-@@ -2059,6 +2091,426 @@
+@@ -2059,6 +2094,689 @@
                           k != 0 ? "request for this node" : "message for another node", i + 1));
    endfunction
  
@@ -226,10 +229,12 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    if (dut.u_engine_0.lkp_rsp0_valid) begin
 +      engine_response_cycles.push_back(pkt_cycle);
 +      engine_response_contexts.push_back(int'(dut.u_engine_0.lkp_rsp0_ctx));
++      engine_response_ports.push_back(0);
 +    end
 +    if (dut.u_engine_0.lkp_rsp1_valid) begin
 +      engine_response_cycles.push_back(pkt_cycle);
 +      engine_response_contexts.push_back(int'(dut.u_engine_0.lkp_rsp1_ctx));
++      engine_response_ports.push_back(1);
 +    end
 +    if (dut.u_engine_0.hdr_valid && dut.u_engine_0.hdr_sel && dut.u_engine_0.hdr_prog)
 +      engine_word_cycles.push_back(pkt_cycle);
@@ -251,6 +256,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    engine_request_contexts.delete();
 +    engine_response_cycles.delete();
 +    engine_response_contexts.delete();
++    engine_response_ports.delete();
 +    engine_word_cycles.delete();
 +  endfunction
 +
@@ -313,21 +319,19 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    found = table_holds(tag);
 +  endtask
 +
-+  // The scheduler's rule, run from the cycle f2 in which the waking context issued its second lookup. The
-+  // candidates are the ready contexts less the one picked in the cycle before, and the first after the last pick
-+  // wins. The waking context joins them in r + 1 in revision B and in r + 2 in revision A.
-+  function automatic longint expected_issue(int waking, bit [NUM_CONTEXTS-1:0] spinners, longint f2, longint r,
-+                                            bit word, bit revision);
++  // The scheduler's rule, run from cycle start with context last picked in the cycle before. The candidates are
++  // the ready contexts less the one picked in the cycle before, and the first after the last pick wins. A waking
++  // context joins them in r + 1 in revision B and in r + 2 in revision A, and leaves them once it is picked.
++  function automatic longint rule_pick(int target, bit [NUM_CONTEXTS-1:0] waking, bit [NUM_CONTEXTS-1:0] spinners,
++                                       int last, longint start, longint r, bit word, bit revision);
 +    bit [NUM_CONTEXTS-1:0] candidates;
-+    int last;
 +    int previous;
 +    int pick;
-+    last = waking;
-+    previous = waking;
-+    for (longint cycle = f2 + 1; cycle <= r + 8; cycle++) begin
++    previous = last;
++    for (longint cycle = start; cycle <= r + 8; cycle++) begin
 +      candidates = spinners;
 +      if (cycle >= r + (revision ? 1 : 2))
-+        candidates[waking] = 1'b1;
++        candidates = candidates | waking;
 +      if (previous >= 0)
 +        candidates[previous] = 1'b0;
 +      if (word && cycle == r + 1)
@@ -336,25 +340,42 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +      for (int k = 1; k <= NUM_CONTEXTS && pick < 0; k++)
 +        if (candidates[(last + k) % NUM_CONTEXTS])
 +          pick = (last + k) % NUM_CONTEXTS;
-+      if (pick == waking)
++      if (pick == target)
 +        return cycle;
 +      previous = pick;
-+      if (pick >= 0)
++      if (pick >= 0) begin
 +        last = pick;
++        waking[pick] = 1'b0;
++      end
 +    end
 +    return -1;
++  endfunction
++
++  // one waking context, picked last in f2 for its second lookup
++  function automatic longint expected_issue(int waking, bit [NUM_CONTEXTS-1:0] spinners, longint f2, longint r,
++                                            bit word, bit revision);
++    return rule_pick(waking, NUM_CONTEXTS'(1) << waking, spinners, waking, f2 + 1, r, word, revision);
 +  endfunction
 +
 +  typedef enum int {
 +    WAKE_ALONE,
 +    WAKE_ONE_READY,
 +    WAKE_TWO_READY,
-+    WAKE_PROGRAM_WORD
++    WAKE_FOUR_READY,
++    WAKE_PROGRAM_WORD,
++    WAKE_PAIR_ALONE,
++    WAKE_PAIR_SPINNER
 +  } wake_case_t;
 +
++  // f3 - r of four others ready for d of 19 to 22, revision A then revision B
++  localparam int FOUR_READY_PLAN[2][4] = '{'{2, 5, 4, 3}, '{2, 1, 4, 3}};
++
++  // 33 lookups, one more than port 0's credits
++  localparam int PAIR_PRELOAD = 11;
++
 +  ppe_program wake;
-+  int wake_misses[4];
-+  int wake_runs[4];
++  int wake_misses[WAKE_PAIR_SPINNER + 1];
++  int wake_runs[WAKE_PAIR_SPINNER + 1];
 +
 +  // word WAKE_LOOP rewritten with its own value, sent by the write to IMEM_DATA3
 +  task automatic prepare_loop_word();
@@ -378,6 +399,9 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +      WAKE_ALONE: return "no other ready";
 +      WAKE_ONE_READY: return "one other ready";
 +      WAKE_TWO_READY: return "two others ready";
++      WAKE_FOUR_READY: return "four others ready";
++      WAKE_PAIR_ALONE: return "two responses, no other ready";
++      WAKE_PAIR_SPINNER: return "two responses, one spinner";
 +      default: return "program word";
 +    endcase
 +  endfunction
@@ -409,6 +433,8 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +      spinners[(waking + 1) % NUM_CONTEXTS] = 1'b1;
 +    if (kind == WAKE_TWO_READY)
 +      spinners[(waking + 2) % NUM_CONTEXTS] = 1'b1;
++    if (kind == WAKE_FOUR_READY)
++      spinners = ~(NUM_CONTEXTS'(1) << waking);
 +    tag = TAG_BITS'(waking);
 +    if (kind == WAKE_PROGRAM_WORD)
 +      name = $sformatf("%s, W %0d", wake_name(kind), waking);
@@ -512,15 +538,224 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    if (kind == WAKE_TWO_READY && waking == 2 && r - f2 != 20 &&
 +        (expected_issue(2, spinners, f2, r, 0, 1) != r + 2 || expected_issue(2, spinners, f2, r, 0, 0) != r + 2))
 +      fail("testbench: the rule gives other cycles than the plan for W 2, d 19 or 21");
++    if (kind == WAKE_FOUR_READY && r - f2 >= 19 && r - f2 <= 22 &&
++        (expected_issue(waking, spinners, f2, r, 0, 1) - r != FOUR_READY_PLAN[1][r - f2 - 19] ||
++         expected_issue(waking, spinners, f2, r, 0, 0) - r != FOUR_READY_PLAN[0][r - f2 - 19]))
++      fail($sformatf("testbench: the rule gives other cycles than the plan for W %0d, d %0d", waking, r - f2));
++
++    release_table();
++    wait_drained();
++  endtask
++
++  function automatic int response_port(int context_number, longint cycle);
++    foreach (engine_response_cycles[i])
++      if (engine_response_cycles[i] == cycle && engine_response_contexts[i] == context_number)
++        return engine_response_ports[i];
++    return -1;
++  endfunction
++
++  function automatic int table_port(logic [TAG_BITS-1:0] tag);
++    foreach (table_pending[i])
++      if (table_pending[i].tag == tag)
++        return table_pending[i].port;
++    return -1;
++  endfunction
++
++  // one tbl0_credit pulse from the credits that the table holds back
++  task automatic give_port0_credit();
++    credit_allowance[0] = 1;
++    while (credit_allowance[0] != 0)
++      @(negedge pkt_clk);
++  endtask
++
++  // Port 0 holds no credit when a case starts, so every request goes to port 1 until the one tbl0_credit pulse of
++  // the case. The pulse comes before V's first response to put V's second lookup on port 0 (port 0 for V), or after
++  // V's second lookup has reached the table to put W's there (port 0 for W).
++  task automatic pair_case(wake_case_t kind, int first, int second, int delay, bit second_on_port0);
++    bit [NUM_CONTEXTS-1:0] spinners;
++    bit [NUM_CONTEXTS-1:0] waking;
++    int contexts[2];
++    logic [TAG_BITS-1:0] tags[2];
++    longint last_header;
++    longint start;
++    longint sent;
++    longint arrived;
++    longint lag;
++    longint f2[2];
++    longint issued_first;
++    longint r;
++    longint due;
++    longint landed[2];
++    longint pulses[2];
++    longint picks[2][2];
++    int spinner;
++    int wanted_port;
++    int seen_port;
++    int winner[2];
++    int seen_winner;
++    bit found;
++    string name;
++    string verdict;
++
++    contexts[0] = first;
++    contexts[1] = second;
++    tags[0] = TAG_BITS'(first);
++    tags[1] = TAG_BITS'(second);
++    waking = (NUM_CONTEXTS'(1) << first) | (NUM_CONTEXTS'(1) << second);
++    spinners = '0;
++    spinner = -1;
++    if (kind == WAKE_PAIR_SPINNER) begin
++      for (int c = NUM_CONTEXTS - 1; c >= 0; c--)
++        if (!waking[c])
++          spinner = c;
++      spinners[spinner] = 1'b1;
++    end
++    name = $sformatf("%s, V %0d, W %0d, d %0d, port 0 for %s", wake_name(kind), first, second, delay,
++                     second_on_port0 ? "W" : "V");
++
++    wait_drained();
++    clear_engine_pins();
++    if (table_debt[0] != TABLE_DEPTH) begin
++      fail($sformatf("testbench: %s: port 0 has %0d credits at the start, none expected", name,
++                     TABLE_DEPTH - table_debt[0]));
++      return;
++    end
++    table_hold = 1'b1;
++    for (int c = 0; c < NUM_CONTEXTS; c++)
++      queue_header(fixed_header(c, spinners[c] ? SPIN_MARK : 16'h0000), {16'hEC02, 4'(first), 4'(second), 8'(c)});
++    while (source_queue.size() > 0 || source_beat != 0)
++      @(negedge pkt_clk);
++    last_header = accept_cycles[accept_cycles.size() - 1];
++
++    // every first lookup at the table, then V's answered 100 cycles after the last header and W's 15 later
++    for (int c = 0; c < NUM_CONTEXTS; c++)
++      if (!spinners[c]) begin
++        wait_table_request(TAG_BITS'(c), found);
++        if (!found) begin
++          fail($sformatf("%s: no first lookup from context %0d", name, c));
++          release_table();
++          return;
++        end
++      end
++    if (!second_on_port0)
++      give_port0_credit();
++    start = (last_header + 100 > pkt_cycle) ? last_header + 100 : pkt_cycle + 1;
++    void'(time_response(tags[0], start));
++    void'(time_response(tags[1], start + 15));
++
++    // second lookups picked in f2V and f2W, the delay to the pins taken from W's first response
++    for (int i = 0; i < 2; i++) begin
++      while (table_holds(tags[i]))
++        @(negedge pkt_clk);
++      sent = response_cycle[tags[i]];
++      wait_pin(1'b1, contexts[i], sent, arrived);
++      wait_pin(1'b0, contexts[i], arrived, f2[i]);
++      wait_table_request(tags[i], found);
++      if (arrived < 0 || f2[i] < 0 || !found) begin
++        fail($sformatf("%s: no second lookup from context %0d", name, contexts[i]));
++        release_table();
++        return;
++      end
++      lag = arrived - sent;
++      if (i == 0) begin
++        issued_first = pkt_cycle;
++        if (second_on_port0) begin
++          give_port0_credit();
++          if (!table_holds(tags[1]))
++            fail($sformatf("testbench: %s: the tbl0_credit pulse came after W's first response", name));
++        end
++      end
++      f2[i] -= 3;
++    end
++    if (f2[1] + 3 <= issued_first)
++      fail($sformatf("testbench: %s: W's second request left in %0d, before V's reached the table in %0d", name,
++                     f2[1] + 3, issued_first));
++    for (int i = 0; i < 2; i++) begin
++      wanted_port = (i == 1) == second_on_port0 ? 0 : 1;
++      if (table_port(tags[i]) != wanted_port) begin
++        fail($sformatf("testbench: %s: second lookup of context %0d on port %0d, port %0d wanted", name,
++                       contexts[i], table_port(tags[i]), wanted_port));
++        release_table();
++        return;
++      end
++    end
++
++    // both second responses at the pins in r = f2W + d
++    r = f2[1] + delay;
++    due = r - lag;
++    if (due <= pkt_cycle)
++      fail($sformatf("testbench: %s: the responses for cycle %0d had to leave in %0d, now %0d", name, r, due,
++                     pkt_cycle));
++    void'(time_response(tags[0], due));
++    void'(time_response(tags[1], due));
++    for (int i = 0; i < 2; i++) begin
++      wait_pin(1'b1, contexts[i], f2[1] + 3, landed[i]);
++      wanted_port = (i == 1) == second_on_port0 ? 0 : 1;
++      seen_port = response_port(contexts[i], landed[i]);
++      if (landed[i] != r || seen_port != wanted_port) begin
++        fail($sformatf("testbench: %s: response for %0d at the pins in f2W + %0d on port %0d, wanted f2W + %0d",
++                       name, contexts[i], landed[i] - f2[1], seen_port, delay));
++        release_table();
++        return;
++      end
++    end
++
++    // third lookups, one request pulse each
++    for (int i = 0; i < 2; i++) begin
++      wait_pin(1'b0, contexts[i], r, pulses[i]);
++      if (pulses[i] < 0) begin
++        fail($sformatf("%s: no third lookup from context %0d at engine 0's pins", name, contexts[i]));
++        release_table();
++        return;
++      end
++    end
++    seen_winner = pulses[0] < pulses[1] ? 0 : 1;
++
++    // picks by the rule for both revisions, the revision under test first
++    for (int k = 0; k < 2; k++)
++      for (int i = 0; i < 2; i++)
++        picks[k][i] = rule_pick(contexts[i], waking, spinners, second, f2[1] + 1, r, 0, (k == 0) == revision_b);
++    for (int k = 0; k < 2; k++)
++      winner[k] = (picks[k][1] >= 0 && (picks[k][0] < 0 || picks[k][1] < picks[k][0])) ? 1 : 0;
++    verdict = (seen_winner == winner[0] && pulses[seen_winner] == picks[0][winner[0]] + 3) ? "pass" : "MISS";
++    $display("wake case %s: f2V %0d, f2W %0d, r = f2W + %0d, %s", name, f2[0], f2[1], r - f2[1],
++             $sformatf("first L3 request from %0d in r + %0d, expected %0d in r + %0d (revision %s %0d in r + %0d): %s",
++                       contexts[seen_winner], pulses[seen_winner] - r, contexts[winner[0]],
++                       picks[0][winner[0]] + 3 - r, revision_b ? "A" : "B", contexts[winner[1]],
++                       picks[1][winner[1]] + 3 - r, verdict));
++    if (verdict != "pass")
++      fail($sformatf("%s: first third-lookup request from context %0d in r + %0d, expected context %0d in r + %0d",
++                     name, contexts[seen_winner], pulses[seen_winner] - r, contexts[winner[0]],
++                     picks[0][winner[0]] + 3 - r));
++
++    // the cases worked through in the verification plan: X is V alone, else the first of V and W after the
++    // spinner, picked in r + 1 in revision B and in r + 2 in revision A
++    winner[0] = 0;
++    if (kind == WAKE_PAIR_SPINNER)
++      for (int k = NUM_CONTEXTS - 1; k >= 1; k--)
++        if ((spinner + k) % NUM_CONTEXTS == first)
++          winner[0] = 0;
++        else if ((spinner + k) % NUM_CONTEXTS == second)
++          winner[0] = 1;
++    if (rule_pick(contexts[winner[0]], waking, spinners, second, f2[1] + 1, r, 0, 1) != r + 1 ||
++        rule_pick(contexts[winner[0]], waking, spinners, second, f2[1] + 1, r, 0, 0) != r + 2 ||
++        rule_pick(contexts[1 - winner[0]], waking, spinners, second, f2[1] + 1, r, 0, 1) <= r + 1 ||
++        rule_pick(contexts[1 - winner[0]], waking, spinners, second, f2[1] + 1, r, 0, 0) <= r + 2)
++      fail($sformatf("testbench: the rule gives other picks than the plan for %s", name));
 +
 +    release_table();
 +    wait_drained();
 +  endtask
 +
 +  task automatic test_eco_issue();
++    localparam real ISSUE_LIMIT_NS = 250_000.0;
 +    int offsets[$];
 +    bit same;
 +    int errors_before;
++
++    // these cases take about 120 us, past the limit that suits the other runs
++    if ($realtime + ISSUE_LIMIT_NS > time_limit_ns)
++      time_limit_ns = $realtime + ISSUE_LIMIT_NS;
 +
 +    wake = wake_program();
 +    same = 1'b1;
@@ -561,15 +796,46 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    end
 +    for (int kind = WAKE_ALONE; kind <= WAKE_PROGRAM_WORD; kind++)
 +      for (int waking = 0; waking < NUM_CONTEXTS; waking++)
-+        for (int delay = 19; delay <= 21; delay++)
-+          if (kind != WAKE_PROGRAM_WORD || delay == 20) begin
++        for (int delay = 19; delay <= 22; delay++)
++          if ((kind != WAKE_PROGRAM_WORD || delay == 20) && (kind == WAKE_FOUR_READY || delay <= 21)) begin
 +            errors_before = errors;
 +            wake_case(wake_case_t'(kind), waking, delay, offsets[0]);
 +            wake_runs[kind]++;
 +            if (errors != errors_before)
 +              wake_misses[kind]++;
 +          end
-+    for (int kind = WAKE_ALONE; kind <= WAKE_PROGRAM_WORD; kind++)
++
++    // preload that leaves port 0 without credit for the cases of two responses
++    while (table_credits.size() > 0)
++      @(negedge pkt_clk);
++    if (table_debt[0] != 0 || table_debt[1] != 0)
++      fail($sformatf("testbench: %0d and %0d requests outstanding before the preload", table_debt[0],
++                     table_debt[1]));
++    credit_allowance[0] = 0;
++    for (int n = 0; n < PAIR_PRELOAD; n++)
++      queue_header(fixed_header(NUM_CONTEXTS + n, 16'h0000), {16'hEC03, 8'd0, 8'(n)});
++    wait_drained();
++    if (table_debt[0] != TABLE_DEPTH)
++      fail($sformatf("testbench: the preload left port 0 with %0d credits, none expected",
++                     TABLE_DEPTH - table_debt[0]));
++    else
++      for (int kind = WAKE_PAIR_ALONE; kind <= WAKE_PAIR_SPINNER; kind++)
++        for (int first = 0; first < NUM_CONTEXTS; first++)
++          for (int second = 0; second < NUM_CONTEXTS; second++)
++            for (int delay = 30; delay <= 31; delay++)
++              for (int port = 0; port < 2; port++)
++                if (first != second) begin
++                  errors_before = errors;
++                  pair_case(wake_case_t'(kind), first, second, delay, port == 1);
++                  wake_runs[kind]++;
++                  if (errors != errors_before)
++                    wake_misses[kind]++;
++                end
++    credit_allowance[0] = -1;
++    while (table_credits.size() > 0)
++      @(negedge pkt_clk);
++
++    for (int kind = WAKE_ALONE; kind <= WAKE_PAIR_SPINNER; kind++)
 +      $display("wake cases %s: %0d of %0d as expected for revision %s", wake_name(wake_case_t'(kind)),
 +               wake_runs[kind] - wake_misses[kind], wake_runs[kind], revision_b ? "B" : "A");
 +
@@ -580,7 +846,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // run selection
    initial begin : main
      int seed;
-@@ -2069,6 +2521,8 @@
+@@ -2069,6 +2787,8 @@
        test_name = "workload";
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
@@ -589,7 +855,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      case (test_name)
        "protocols", "ring_reset", "ring_busy": ring_node_id = 2'd1;
        "workload", "pkt_reset", "passthru": ring_node_id = 2'd2;
-@@ -2098,7 +2552,11 @@
+@@ -2098,7 +2818,11 @@
        "ring_busy": test_ring_busy();
        "passthru": test_passthru();
        "instruction_set": test_instruction_set();
@@ -602,7 +868,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_drained();
-@@ -2109,6 +2567,7 @@
+@@ -2109,6 +2833,7 @@
               ring_busy_replies, lookups_by_engine);
      $display("first hdr_ready after a packet reset: edge %0d to %0d after release", ready_edges_min,
               ready_edges_max);
@@ -610,3 +876,14 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else
+@@ -2118,7 +2843,9 @@
+ 
+   initial begin : watchdog
+     #(TIME_LIMIT_NS);
+-    $display("ERROR watchdog: test %s still running after %0.0f ns", test_name, TIME_LIMIT_NS);
++    while ($realtime < time_limit_ns)
++      #(time_limit_ns - $realtime);
++    $display("ERROR watchdog: test %s still running after %0.0f ns", test_name, time_limit_ns);
+     $display("BENCH FAIL: watchdog in test %s", test_name);
+     $finish;
+   end
