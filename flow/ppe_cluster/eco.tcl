@@ -32,9 +32,8 @@ proc wire_counts {} {
   return [list $nets $patches]
 }
 
-# The top's detailed route takes hours, so its ECO keeps every wire. Setup is mended by threshold swaps alone, which
-# keep each cell's footprint and pins, and the extracted parasitics stay true. Hold repair and slew repair need new
-# cells and their routes, which this stage does not make.
+# The top's detailed route takes hours, so its ECO keeps every wire it can. Setup is mended by threshold swaps alone,
+# which keep each cell's footprint and pins, and the extracted parasitics stay true.
 # Extraction drops the router's patch rectangles from the database it runs on (74,304 of them, and the stream then
 # broke the M2 enclosure of 27,082 V1 cuts), so the swaps are chosen and the wires extracted in a session of their own.
 remove_fillers
@@ -63,13 +62,86 @@ if {[wire_counts] ne $wires} {
 }
 # a swap keeps the wires, so the extracted parasitics hold for the swapped cells' nets too
 read_extracted
+write_report eco_timing_swaps.txt [corner_report "ECO threshold swaps, extracted wires of the route"]
+
+# Hold and slew that the swaps leave take new cells. Their nets, and those of every cell that changed size, lose
+# their wires and are routed again with every other wire in place. New nets are timed without wires until the final
+# stage extracts them, so hold is repaired with a margin.
+set hold_short [expr {[sta::worst_slack -min] < 0}]
+set over_limit [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set added 0
+set rerouted 0
+set violations 0
+if {$hold_short || $over_limit} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  allow_hold_cells
+  set eco_hold_margin 10
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+
+  # only the new and resized cells move
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    } else {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
+  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+}
+
 fill_rows
 global_connect
 check_placement -verbose
 
 set text "ECO on the routed database\n"
 append text [format "  threshold swaps     %d\n" $swapped]
+append text [format "  pins over the slew or capacitance limit after the swaps  %d\n" $over_limit]
+append text [format "  cells added         %d\n" $added]
+append text [format "  nets routed again   %d\n" $rerouted]
+append text [format "  router violations   %d\n" $violations]
 write_report eco_summary.txt $text
 write_report eco_timing_repair.txt [corner_report "ECO, extracted wires of the route"]
 write_report eco_area.txt [area_report "ECO"]
+if {$violations} {
+  save_stage eco_failed
+  error "the ECO route left $violations violations, see $out/reports/eco_drc.rpt"
+}
 save_stage eco
