@@ -64,15 +64,16 @@ if {[wire_counts] ne $wires} {
 read_extracted
 write_report eco_timing_swaps.txt [corner_report "ECO threshold swaps, extracted wires of the route"]
 
-# Hold and slew that the swaps leave take new cells. Their nets, and those of every cell that changed size, lose
-# their wires and are routed again with every other wire in place. New nets are timed without wires until the final
-# stage extracts them, so hold is repaired with a margin.
+# Setup, hold and slew that the swaps leave take sized and new cells. Their nets lose their wires and are routed
+# again with every other wire in place. New nets are timed without wires until the final stage extracts them, so
+# hold is repaired with a margin.
+set setup_short [expr {[sta::worst_slack -max] < 0}]
 set hold_short [expr {[sta::worst_slack -min] < 0}]
 set over_limit [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set added 0
 set rerouted 0
 set violations 0
-if {$hold_short || $over_limit} {
+if {$setup_short || $hold_short || $over_limit} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -81,9 +82,11 @@ if {$hold_short || $over_limit} {
   set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
   allow_hold_cells
   set eco_hold_margin 10
   repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+  write_report eco_timing_cells.txt [corner_report "ECO repair, new nets without wires"]
 
   # only the new and resized cells move
   set held {}

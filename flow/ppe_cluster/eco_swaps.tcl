@@ -27,12 +27,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap
+
+# Repair also sizes a driver up where a routed load is beyond it (INVx1 to INVx2 on a 54 fF arbiter net), which
+# moves its pins. Only the threshold swaps are kept, and the ECO's own repair sizes and routes the rest.
 set channel [open $out/eco_swaps.txt w]
 foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ne [dict get $before [$inst getName]]} {
-    puts $channel "[$inst getName] [dict get $before [$inst getName]] $master"
+  set old [dict get $before [$inst getName]]
+  set new [[$inst getMaster] getName]
+  if {$new ne $old && [regsub {_ASAP7_75t_[A-Z]+$} $new {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $old {}]} {
+    puts $channel "[$inst getName] $old $new"
   }
 }
 close $channel
