@@ -118,6 +118,19 @@ proc failing {} {
   estimate_parasitics -global_routing
   return [list [expr {[sta::worst_slack -max] < 0}] [expr {[sta::worst_slack -min] < 0}]]
 }
+
+# The routed top of 7efacc7 had 1,129 pins over the slew limit, and the global routes already show most of them
+# (719, against 276 on placement estimates). Slew and capacitance are repaired once more on the global routes ahead of
+# the timing rounds, which took 4 minutes and left 100 in a trial on this stage's database.
+estimate_parasitics -global_routing
+set slew_before [sta::max_slew_violation_count]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+lassign [end_repair_route $congestion] overflow congested
+estimate_parasitics -global_routing
+append text [format "slew repair on the global routes: %d pins over the slew limit before, %d after, overflow %d in %d congested gcells\n" \
+  $slew_before [sta::max_slew_violation_count] $overflow $congested]
+
 set round 0
 lassign [failing] setup_failing hold_failing
 while {($setup_failing || $hold_failing) && $round < 3} {
@@ -148,7 +161,8 @@ if {$overflow} {
 }
 
 estimate_parasitics -global_routing
-write_report global_route_timing.txt [corner_report "global route after repair"]
+write_report global_route_timing.txt [format "%s  pins over the slew limit %d, over the capacitance limit %d\n" \
+  [corner_report "global route after repair"] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 write_report global_route_clocks.txt [clock_report "global route"]
 write_report global_route_area.txt [area_report "global route"]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $out/reports/global_route_paths.txt
