@@ -315,6 +315,15 @@ the stage reaches them.
      - not reached
      - not reached
      - not recorded
+   * - Top routed by make from the tree of 4f20425 (:doc:`2026-12-26-cluster-routed`)
+     - ppe_cluster
+     - detailed route at 7efacc7 with 0 violations in 2 h 44 min; its ECO's route stopped in the first pass
+     - -113.6 extracted, before the ECO (-1.4 on the global routes)
+     - -2,271.8
+     - -7.2 at FF (31 endpoints), -3.8 at SS
+     - 0
+     - 0 router violations; 1,129 slew and 2 capacitance misses
+     - 6,239.0, 43,185 cells
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

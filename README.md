@@ -18,19 +18,17 @@ configuration: stale rows of signoff/pending and the port budgets, which had not
 
 The top is not signed off. Its first full sign-off run, on the build of 42d31ed, failed on slack, electrical limits,
 clock slew and port skew, one unbounded crossing, VSS drop (6.59%), routing rules, DRC and LVS
-(runs/2026-12-25-cluster-route-repair.rst). Each class has since been traced to its cause (runs/2026-12-25-cluster-
-rebuild.rst): the engine's timing views carried no wire delay, because OpenROAD's extractor does not annotate the
-timer until its SPEF is read back, so the top repaired hold into the engines 62 ps short; the engines' views carry no
-slew limit, so no repair saw the bus buffers that drive three or four engines; the spine's outer VSS rails reached no
-M5 strap; sparse clock leaves spanned up to 184 um; and the ring chain's scan ports had the packet clock. The top was
-rebuilt from synthesis with those fixes at ff09159: global route has no overflow, setup +0.3 ps at SS and hold +17.2
-ps at FF on the global routes, with 42,665 cells at 68.9% utilization. Its detailed route came down to 15 violations
-in 3 h 10 min and was then stopped, because the collector's result registers, which sit behind one clock gate, still
-arrived 36 ps after the port registers' mean on that tree. The clock tree stage now moves such a gate up the tree
-(4f20425: +34.2 to -2.5 ps, and setup +2.7 ps at SS after the tree, in make's tree stage of that commit). The global
-route of that build was stopped unfinished at the end of the session, so no global-route or routed figure comes from
-it. The LVS of the patched stream of bdd6a0f passes, its routing check finds one M6 spacing at the route repair's
-wire, and its DRC run was ended by the machine running out of memory. signoff/pending lists each miss with its figure.
+(runs/2026-12-25-cluster-route-repair.rst). Each class was traced to its cause and fixed in the flow
+(runs/2026-12-25-cluster-rebuild.rst), and the top was rebuilt by make from synthesis. With the clock tree of
+4f20425, which moves late port clock gates up the tree, its global route has no overflow, setup -1.4 ps at SS on one
+endpoint and hold +16.7 ps at FF on the global routes, and the detailed route (a stage of its own since 7efacc7) ends
+with no violation after 2 h 44 min on 12 threads. Extracted, that routed top reads setup -113.6 ps at SS, hold -7.2
+ps at FF and 1,129 pins over the slew limit, because the global route stage had repaired slew on placement estimates
+only (runs/2026-12-26-cluster-routed.rst). The ECO stage's threshold swaps and cell repair took it to -12.9 ps of
+setup and +10.1 ps of hold before their nets were routed, but routing some 950 new cells costs as much as the whole
+route, and that run was stopped. The global route stage now repairs slew on the global routes (ff60f94), so the top
+is routed again from that stage. No routed top of the rebuild has a GDS or a sign-off run yet, and signoff/pending
+lists each miss with its figure.
 
 Revision B is specified (doc/interface.rst, section Revision B) and reviewed (doc/design_review.rst, rows E1 to E5).
 Its RTL changes and tests are patches in eco/, and its bench passes every old and new test while the new cases fail
@@ -55,13 +53,13 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 |---|---|---|---|
 | Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +12.4 ps | full sign-off runs of the engine built at ea4b09c; runs/2026-12-24-engine-signoff-budget.rst |
 | Hold at FF, engine | met after extraction | sign-off +3.5 ps in both modes | same run |
-| Packet clock at SS, top | 1.120 ns, met after extraction | sign-off -1.5 ps at one output port (tbl1_req_key[16]); the final stage's own report +2.0 ps | full sign-off run of the top built at 42d31ed; runs/2026-12-25-cluster-route-repair.rst |
+| Packet clock at SS, top | 1.120 ns, met after extraction | sign-off -1.5 ps at one output port (tbl1_req_key[16]) at 42d31ed; the rebuild, routed at 7efacc7 and extracted by its ECO stage, -113.6 ps before the ECO (92 endpoints) | full sign-off run of the top built at 42d31ed; runs/2026-12-26-cluster-routed.rst |
 | Issue select reserve | at least 200 ps | 239.3 ps on the final database (300.7 ps placed) | scripts/reserve_slack.tcl with RESERVE_STAGE=final on the engine built at ea4b09c, run on 2026-12-25 |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
 | Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run, engine run at ea4b09c, and in CI |
 | Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.41, 2.87, 2.50 cycles at 3, 4, 5) | runs/2026-12-23-sizing.rst |
 | Cells per engine | about 26,000 | 25,933 routed | engine built at ea4b09c |
-| Top cells | about 18,000 of function; about 43,000 with repeaters and hold cells (corrected plan) | function 17,952; 37,925 routed at 42d31ed; 42,665 at global route at ff09159 | scripts/cell_classes.tcl; the specification's count by class |
+| Top cells | about 18,000 of function; about 43,000 with repeaters and hold cells (corrected plan) | function 17,952; 37,925 routed at 42d31ed; 43,185 routed at 7efacc7, before its ECO | scripts/cell_classes.tcl; the specification's count by class; route stage's area report |
 | Cells in total | about 226,000 | 245,389 (8 x 25,933 + 37,925, both routed) | the engine and top builds above |
 | SRAM macros | 24 | 24 (3 an engine) | synthesis |
 | Engine utilization | 46% on the routed database | 45.6% | engine sign-off run |
@@ -70,9 +68,9 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Scan chains | at most 800 flops, 10 an engine | engine 10 of 694 or 695, top 8 of 782 or 783 and 1 of 152 | scan shift simulation on the final databases at 42d31ed |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | engine sign-off run; top at 21a2792 and in CI |
 | Mutants | 26 of 30 and 14 of 20 | engine 28 and 19, top 29 and 20 | engine sign-off run; top at 21a2792 and in CI |
-| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top on M2 to M7, with its one router marker mended by the route stage's repair | runs/2026-12-25-cluster-route-repair.rst |
+| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top routed on M2 to M7 with 0 router violations at 7efacc7 | runs/2026-12-26-cluster-routed.rst |
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top VSS 6.59% (at clkbuf_u_engine_3, the spine's outer rails), VDD within, at 42d31ed; the rails' straps are fixed at ff09159 and not yet measured | sign-off runs of both levels; runs/2026-12-25-cluster-rebuild.rst |
-| Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top: setup -1.5 ps at one output port, hold -16.4 ps at FF (38 endpoints) and -61.1 ps in shift at the ring crossing | sign-off runs of both levels |
+| Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top: setup -1.5 ps at one output port, hold -16.4 ps at FF (38 endpoints) and -61.1 ps in shift at the ring crossing at 42d31ed; routed at 7efacc7, func only, the ECO stage's extraction: setup -113.6 ps, hold -7.2 ps at FF | sign-off runs of both levels; runs/2026-12-26-cluster-routed.rst |
 | Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing fails in all eight sessions on the final databases of 42d31ed (hold -30.3 ps into the engines at FF, flat), from engine views without wires; with wired views the views read 9.5 ps better than flat | scripts/ and Makefile targets; doc/verification.rst; runs/excerpts/ppe_cluster_flat_timing.txt |
 | Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); top: first full run (42d31ed) fails on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs, and passes the other 20 checks; on the patched stream of bdd6a0f LVS passes, routing has 1 M6 spacing and DRC did not complete | full sign-off runs of both levels on 2026-12-25; signoff/pending |
 
