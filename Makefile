@@ -350,15 +350,15 @@ signoff-fourstate-bad:
 # Revision B: each change is a patch on a copy of the RTL and a functional ECO on revision A's routed database.
 # Revision A's databases are read by the recipes and never named as prerequisites, so nothing here rebuilds them. The
 # top's start can be pointed at a copy (CLUSTER_A_START) while revision A's top is rebuilt.
-.PHONY: eco-engine-b eco-cluster-b eco-count-engine-b eco-count-cluster-b eco-count-bad
+.PHONY: eco-engine-b eco-cluster-b eco-count-engine-b eco-count-cluster-b eco-count-bad eco-wires-bad eco-diff-bad
 ECO_THREADS ?= 4
 ECO_LIMIT ?= 300
 ENGINE_B := build/ppe_engine_b
 CLUSTER_B := build/ppe_cluster_b
 ENGINE_A_START ?= build/ppe_engine/final
 CLUSTER_A_START ?= build/ppe_cluster/final
-ECO_SCRIPTS := flow/lib/eco_function.tcl flow/lib/eco_json.tcl flow/lib/chains.tcl flow/lib/corners.tcl flow/lib/stage.tcl \
-  flow/lib/kit.tcl scripts/eco_diff.py
+ECO_SCRIPTS := flow/lib/eco_function.tcl flow/lib/eco_wires.tcl flow/lib/eco_json.tcl flow/lib/chains.tcl flow/lib/corners.tcl \
+  flow/lib/stage.tcl flow/lib/kit.tcl scripts/eco_diff.py
 ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_PATCH := patch -p1 --fuzz=0 --batch --no-backup-if-mismatch
 # each step's wall time is added to the level's times.txt
@@ -447,6 +447,34 @@ eco-count-bad:
 	  echo "eco_count passed $(ECO_BAD)"; exit 1; fi
 	@grep -q "eco_count: FAIL, 301 cells added or moved" build/eco-count-bad/count.log || { echo "eco_count gave no verdict on $(ECO_BAD)"; exit 1; }
 	@echo "eco_count failed on $(ECO_BAD) as expected"
+
+# the ECO's wire checks must find a copy of a clock wire on another net, count a plain net that lost its wires and fail
+# on a clock net that did
+WIRES_BAD := tests/cases/eco_wires_bad
+eco-wires-bad:
+	@mkdir -p build/eco-wires-bad
+	@if BLOCK=ppe_engine BUILD=build/eco-wires-bad THREADS=1 ECO_START=$(ENGINE_A_START).odb \
+	  openroad -no_init -exit -threads 1 $(WIRES_BAD)/cut_wires.tcl >build/eco-wires-bad/check.log 2>&1; then \
+	  echo "the wire comparison passed $(WIRES_BAD)"; exit 1; fi
+	@grep -q "^eco_wires: 1 short, eco_wires_copy and clknet" build/eco-wires-bad/check.log || { echo "the short check missed the copied wire"; exit 1; }
+	@grep -q "^eco_wires: 1 neighbour rerouted" build/eco-wires-bad/check.log || { echo "the wire comparison did not count the plain net"; exit 1; }
+	@grep -q "1 clock, supply or port nets that the change did not touch were routed again, first .* (clock)" \
+	  build/eco-wires-bad/check.log || { echo "the wire comparison gave no verdict on $(WIRES_BAD)"; exit 1; }
+	@echo "the wire checks failed on $(WIRES_BAD) as expected"
+
+# The diff must find the input of hidden_reg, which changes only at address 16'h000C, which no pattern reaches. It
+# must also prove the input of same_reg unchanged and reuse revision A's decode of 16'h000B.
+ECO_DIFF_BAD := tests/cases/eco_diff_bad
+ECO_DIFF_OUT ?= build/eco-diff-bad
+eco-diff-bad:
+	@mkdir -p $(ECO_DIFF_OUT)
+	ECO_DIFF_OUT=$(ECO_DIFF_OUT) yosys -q -c $(ECO_DIFF_BAD)/json.tcl
+	python3 scripts/eco_diff.py --before $(ECO_DIFF_OUT)/before.json --after $(ECO_DIFF_OUT)/after.json --top eco_case \
+	  --liberty $$(cat $(ECO_DIFF_OUT)/liberty.txt) --nets $(ECO_DIFF_BAD)/nets.txt --out $(ECO_DIFF_OUT)/patch.txt
+	@grep -q '^endpoint hidden_reg D new ' $(ECO_DIFF_OUT)/patch.txt || { echo "eco_diff called hidden_reg's input unchanged"; exit 1; }
+	@if grep -q '^endpoint same_reg ' $(ECO_DIFF_OUT)/patch.txt; then echo "eco_diff did not prove same_reg's input unchanged"; exit 1; fi
+	@grep -q '{A net hit_b}' $(ECO_DIFF_OUT)/patch.txt || { echo "eco_diff did not reuse revision A's hit_b"; exit 1; }
+	@echo "eco_diff found hidden_reg's change, proved same_reg unchanged and reused hit_b as expected"
 endif
 
 # Revision B's bench: both RTL patches and both test patches on copies, built once on revision B and once on

@@ -1,6 +1,7 @@
 source flow/lib/stage.tcl
 source flow/lib/corners.tcl
 source flow/lib/chains.tcl
+source flow/lib/eco_wires.tcl
 source flow/$::env(BLOCK)/clock.tcl
 source flow/$::env(BLOCK)/route.tcl
 source $::env(ECO_SETTINGS)
@@ -69,23 +70,7 @@ exec python3 scripts/eco_diff.py --before $::env(ECO_BEFORE_JSON) --after $::env
   --force {*}$eco_forced_registers --out $patch_file >@stdout
 
 # wires of every net ahead of the change, so that a net that the change does not touch is seen to keep them
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set count 0
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
-    incr count
-  }
-  return $count
-}
-set wires_before {}
-foreach net [$block getNets] {
-  dict set wires_before [$net getName] [wire_shapes $net]
-}
+set wires_before [wire_signatures $block]
 
 remove_fillers
 global_route_layers
@@ -470,6 +455,52 @@ foreach inst $registers_added {
   incr chained
 }
 
+# The copied cells come with synthesis' drive strengths, too weak for the wires across the engine that they now
+# drive. They are sized on placement estimates for the level's reserve, while every other cell and net is held.
+set reserve_margin [expr {[info exists eco_reserve_ps] ? $eco_reserve_ps : 0}]
+set held_objects {}
+foreach inst [$block getInsts] {
+  if {![dict exists $created_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    lappend held_objects $inst
+  }
+}
+set new_nets {}
+dict for {name inst} $created_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set new_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+    lappend held_objects $net
+  }
+}
+foreach object $held_objects {
+  $object setDoNotTouch 1
+}
+dont_use_cells
+estimate_parasitics -placement
+set sizing_text [reserve_report "placed, before sizing"]
+set masters_before {}
+dict for {name inst} $created_cells {
+  dict set masters_before $name [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $reserve_margin -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+foreach object $held_objects {
+  $object setDoNotTouch 0
+}
+set resized 0
+dict for {name inst} $created_cells {
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+append sizing_text [reserve_report "placed, after sizing $resized new cells"]
+append sizing_text [corner_report "placed, after sizing"]
+write_report eco_sizing.txt $sizing_text
+
 # only the new cells move while the rest are held where they stand
 set held {}
 foreach inst [$block getInsts] {
@@ -501,25 +532,44 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 # nets are routed again too, listed in the level's ECO settings.
 foreach name $eco_reroute_nets {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  if {$net eq "NULL"} {
+    error "the routed database has no net $name to route again"
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     dict set touched $name $net
     incr destroyed
   }
 }
+
+# untouched clock and port nets are handed to the router as fixed wires, so that it routes around them
+set fixed_nets [frozen_nets $block $touched]
+foreach net $fixed_nets {
+  set_wire_type $net FIXED
+}
 detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step $drc_report_step -verbose 1
 set violations [drt::detailed_route_num_drvs]
+foreach net $fixed_nets {
+  set_wire_type $net ROUTED
+}
 
-# a net that the change did not touch must keep every wire it had
-set lost {}
-dict for {name count} $wires_before {
-  if {[dict exists $touched $name]} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[wire_shapes $net] != $count} {
-    lappend lost $name
+# a short between a routed net and a fixed one stops the stage
+set fixed_names {}
+foreach net $fixed_nets {
+  dict set fixed_names [$net getName] 1
+}
+set routed_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $fixed_names [$net getName]] && [$net getWire] ne "NULL"} {
+    lappend routed_nets $net
   }
 }
+set shorts [frozen_shorts $routed_nets $fixed_nets]
+
+# The router moves the wires of nets beside the ones it routes. Such neighbours are counted and listed, but an
+# untouched clock, supply or port net whose wires changed stops the stage.
+set changes [untouched_changes $block $wires_before $touched]
+set frozen_changed [frozen_changes $changes]
 
 fill_rows
 global_connect
@@ -533,17 +583,35 @@ append text [format "  cells added                 %d\n" [dict size $created_cel
 append text [format "  dead cells swept            %d\n" $swept]
 append text [format "  registers joined to chains  %d\n" $chained]
 append text [format "  nets routed again           %d\n" $destroyed]
-append text [format "  untouched nets that changed %d\n" [llength $lost]]
+append text [format "  nets held fixed             %d\n" [llength $fixed_nets]]
+append text [format "  clock, supply or port nets rerouted %d\n" [llength $frozen_changed]]
+append text [format "  neighbours rerouted         %d\n" [llength [dict get $changes neighbour]]]
 append text [format "  router violations           %d\n" $violations]
+append text [format "  shorts with fixed nets      %d\n" [llength $shorts]]
+append text [format "  new cells resized           %d\n" $resized]
+foreach short $shorts {
+  append text "  short $short\n"
+}
+foreach item $frozen_changed {
+  append text "  rerouted $item\n"
+}
+append text "neighbours rerouted by the router\n"
+foreach name [lsort [dict get $changes neighbour]] {
+  append text "  $name\n"
+}
 write_report eco_summary.txt $text
 write_report eco_area.txt [area_report "ECO"]
-if {[llength $lost]} {
+if {[catch {check_untouched $changes} message]} {
   save_stage eco_failed
-  error "[llength $lost] nets that the change did not touch lost wires, first [lindex $lost 0]"
+  error $message
 }
 if {$violations} {
   save_stage eco_failed
   error "the ECO route left $violations violations, see $out/reports/eco_drc.rpt"
+}
+if {[llength $shorts]} {
+  save_stage eco_failed
+  error "[llength $shorts] shorts between routed and fixed nets, first [lindex $shorts 0]"
 }
 
 # The database is written ahead of extraction, which drops the router's patches. Timing reads the extracted wires
