@@ -141,3 +141,22 @@ A trial on the stage's saved database ran repair_design inside an incremental ro
 It took 239 s, and the slew misses went from 719 to 100, with setup from -40.3 to -45.9 ps and hold from +20.0 to
 +9.2 ps on those parasitics, which the timing rounds that follow repair. The global route stage now runs this repair
 before its rounds (ff60f94).
+
+``make BLOCK=ppe_cluster BUILD=build/ppe_cluster global_route`` at ff60f94 rebuilt the stage from the tree of
+4f20425 in 59 min (37 min before the new step). Its new lines:
+
+::
+
+  slew repair on the global routes: 737 pins over the slew limit before, 101 after, overflow 0 in 0 congested gcells
+  global route after repair
+    setup SS  wns     -1.3 ps  tns       -1.3 ps
+    hold  SS  wns     29.3 ps  tns        0.0 ps
+    setup FF  wns    143.7 ps  tns        0.0 ps
+    hold  FF  wns     16.7 ps  tns        0.0 ps
+    failing endpoints  setup 1  hold 0
+    pins over the slew limit 101, over the capacitance limit 0
+
+The repair added 730 buffers and sized 33 cells, and the hold round that followed added 1,072 hold cells against the
+slower paths, for 43,914 cells in all (6,414.7 um2, 69.0% utilization, SLVT 2.4%). Setup and hold on the global
+routes are as before. The detailed route of this global route has not run, so whether the routed slew misses fall
+with the estimated ones is not yet known, and 101 pins remain over the limit on the global routes.

@@ -324,6 +324,15 @@ the stage reaches them.
      - 0
      - 0 router violations; 1,129 slew and 2 capacitance misses
      - 6,239.0, 43,185 cells
+   * - Top global route with slew repair on the global routes (:doc:`2026-12-26-cluster-routed`)
+     - ppe_cluster
+     - global route at ff60f94; not yet routed
+     - -1.3 (global routes)
+     - -1.3
+     - +16.7 at FF, +29.3 at SS
+     - 0
+     - not run; 101 slew misses on the global routes (737 before the repair)
+     - 6,414.7, 43,914 cells
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

@@ -26,16 +26,19 @@ with no violation after 2 h 44 min on 12 threads. Extracted, that routed top rea
 ps at FF and 1,129 pins over the slew limit, because the global route stage had repaired slew on placement estimates
 only (runs/2026-12-26-cluster-routed.rst). The ECO stage's threshold swaps and cell repair took it to -12.9 ps of
 setup and +10.1 ps of hold before their nets were routed, but routing some 950 new cells costs as much as the whole
-route, and that run was stopped. The global route stage now repairs slew on the global routes (ff60f94), so the top
-is routed again from that stage. No routed top of the rebuild has a GDS or a sign-off run yet, and signoff/pending
+route, and that run was stopped. The global route stage now repairs slew on the global routes (ff60f94), which
+leaves 101 of 737 slew misses there with setup -1.3 ps at SS and hold +16.7 ps at FF, and the top is to be routed
+again from that stage. No routed top of the rebuild has a GDS or a sign-off run yet, and signoff/pending
 lists each miss with its figure.
 
 Revision B is specified (doc/interface.rst, section Revision B) and reviewed (doc/design_review.rst, rows E1 to E5).
-Its RTL changes and tests are patches in eco/, and its bench passes every old and new test while the new cases fail
-on revision A (runs/2026-12-25-revision-b.rst). The engine's ECO adds 140 cells and passes sign-off's frozen and
-equiv checks before routing. Its route finished with no violation, but the stage stopped on its own check because 29
-nets that the change did not touch got new wires. The top's ECO has not run. Neither level of
-revision B has a database or a sign-off run.
+Its RTL changes and tests are patches in eco/, and its bench passes every old and new test (230 issue cases and the
+dispatch cases) while the new cases fail on revision A (runs/2026-12-25-revision-b.rst). The engine's ECO adds 140
+cells to revision A's routed engine and routes them with no violation, and its full sign-off run passes every check
+of layout, timing (setup +10.1 ps at SS, hold +3.6 ps at FF), equivalence and the frozen layout, but fails on two
+items: the new cases read engine 0's pins by hierarchical name, which the bench may not, and the run is not yet
+recorded. Its issue select keeps 115.0 ps at SS, short of the 200 ps reserve. The top's ECO comparison now proves
+each verdict (236 cells to copy), and the top's ECO has not run, since revision A's top has no final database.
 
 The RTL is frozen at commit 98b0fb1. From then on an RTL change needs a reason from a report, a review or a failing
 test. At freeze the engine holds 25,335 standard cells of 4,693.0 um2, 2,564 tap cells of 74.8 um2 and three
