@@ -333,6 +333,15 @@ the stage reaches them.
      - 0
      - not run; 101 slew misses on the global routes (737 before the repair)
      - 6,414.7, 43,914 cells
+   * - Revision B engine ECO, runs 6 and 7, and full sign-off (:doc:`2026-12-25-revision-b`)
+     - ppe_engine_b
+     - routed and signed off at e0c7413 (run 7): SIGNOFF FAIL on design and record, 28 checks passed
+     - +10.1 (sign-off, SS); issue select 115.0
+     - 0.0
+     - +3.6 at FF
+     - not recorded
+     - 0 router violations; DRC and LVS pass
+     - 45.6% utilization, 140 cells added
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

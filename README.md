@@ -24,7 +24,7 @@ clock slew and port skew, one unbounded crossing, VSS drop (6.59%), routing rule
 endpoint and hold +16.7 ps at FF on the global routes, and the detailed route (a stage of its own since 7efacc7) ends
 with no violation after 2 h 44 min on 12 threads. Extracted, that routed top reads setup -113.6 ps at SS, hold -7.2
 ps at FF and 1,129 pins over the slew limit, because the global route stage had repaired slew on placement estimates
-only (runs/2026-12-26-cluster-routed.rst). The ECO stage's threshold swaps and cell repair took it to -12.9 ps of
+only (runs/2026-12-26-cluster-routed.rst). The ECO stage's threshold swaps and cell repair (552652d) took it to -12.9 ps of
 setup and +10.1 ps of hold before their nets were routed, but routing some 950 new cells costs as much as the whole
 route, and that run was stopped. The global route stage now repairs slew on the global routes (ff60f94), which
 leaves 101 of 737 slew misses there with setup -1.3 ps at SS and hold +16.7 ps at FF, and the top is to be routed
@@ -33,12 +33,13 @@ lists each miss with its figure.
 
 Revision B is specified (doc/interface.rst, section Revision B) and reviewed (doc/design_review.rst, rows E1 to E5).
 Its RTL changes and tests are patches in eco/, and its bench passes every old and new test (230 issue cases and the
-dispatch cases) while the new cases fail on revision A (runs/2026-12-25-revision-b.rst). The engine's ECO adds 140
-cells to revision A's routed engine and routes them with no violation, and its full sign-off run passes every check
+dispatch cases) while the new cases fail on revision A (runs/2026-12-25-revision-b.rst). The engine's ECO (make eco-engine-b,
+scripts at e0c7413, its seventh run) adds 140 cells to revision A's routed engine and routes them with no violation,
+and its full sign-off run of 2026-12-26 (signoff run signoff/ppe_engine_b.toml) passes every check
 of layout, timing (setup +10.1 ps at SS, hold +3.6 ps at FF), equivalence and the frozen layout, but fails on two
 items: the new cases read engine 0's pins by hierarchical name, which the bench may not, and the run is not yet
 recorded. Its issue select keeps 115.0 ps at SS, short of the 200 ps reserve. The top's ECO comparison now proves
-each verdict (236 cells to copy), and the top's ECO has not run, since revision A's top has no final database.
+each verdict (236 cells to copy, 22f8970), and the top's ECO has not run, since revision A's top has no final database.
 
 The RTL is frozen at commit 98b0fb1. From then on an RTL change needs a reason from a report, a review or a failing
 test. At freeze the engine holds 25,335 standard cells of 4,693.0 um2, 2,564 tap cells of 74.8 um2 and three
@@ -57,7 +58,7 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +12.4 ps | full sign-off runs of the engine built at ea4b09c; runs/2026-12-24-engine-signoff-budget.rst |
 | Hold at FF, engine | met after extraction | sign-off +3.5 ps in both modes | same run |
 | Packet clock at SS, top | 1.120 ns, met after extraction | sign-off -1.5 ps at one output port (tbl1_req_key[16]) at 42d31ed; the rebuild, routed at 7efacc7 and extracted by its ECO stage, -113.6 ps before the ECO (92 endpoints) | full sign-off run of the top built at 42d31ed; runs/2026-12-26-cluster-routed.rst |
-| Issue select reserve | at least 200 ps | 239.3 ps on the final database (300.7 ps placed) | scripts/reserve_slack.tcl with RESERVE_STAGE=final on the engine built at ea4b09c, run on 2026-12-25 |
+| Issue select reserve | at least 200 ps | 239.3 ps on the final database (300.7 ps placed); revision B 115.0 ps on its final database (e0c7413, run 7) | scripts/reserve_slack.tcl with RESERVE_STAGE=final on the engine built at ea4b09c, run on 2026-12-25 |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
 | Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run, engine run at ea4b09c, and in CI |
 | Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.41, 2.87, 2.50 cycles at 3, 4, 5) | runs/2026-12-23-sizing.rst |
@@ -75,7 +76,7 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top VSS 6.59% (at clkbuf_u_engine_3, the spine's outer rails), VDD within, at 42d31ed; the rails' straps are fixed at ff09159 and not yet measured | sign-off runs of both levels; runs/2026-12-25-cluster-rebuild.rst |
 | Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top: setup -1.5 ps at one output port, hold -16.4 ps at FF (38 endpoints) and -61.1 ps in shift at the ring crossing at 42d31ed; routed at 7efacc7, func only, the ECO stage's extraction: setup -113.6 ps, hold -7.2 ps at FF | sign-off runs of both levels; runs/2026-12-26-cluster-routed.rst |
 | Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing fails in all eight sessions on the final databases of 42d31ed (hold -30.3 ps into the engines at FF, flat), from engine views without wires; with wired views the views read 9.5 ps better than flat | scripts/ and Makefile targets; doc/verification.rst; runs/excerpts/ppe_cluster_flat_timing.txt |
-| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); top: first full run (42d31ed) fails on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs, and passes the other 20 checks; on the patched stream of bdd6a0f LVS passes, routing has 1 M6 spacing and DRC did not complete | full sign-off runs of both levels on 2026-12-25; signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); revision B engine (e0c7413, run 7): SIGNOFF FAIL on design (bench reaches inside) and record, 28 checks passed; top: first full run (42d31ed) fails on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs, and passes the other 20 checks; on the patched stream of bdd6a0f LVS passes, routing has 1 M6 spacing and DRC did not complete | full sign-off runs of both levels on 2026-12-25; signoff/pending |
 
 The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
 specification's estimates of 26,000 and 18,000. Sign-off allows 1.5 times that figure after synthesis, so its size
