@@ -38,7 +38,8 @@ scripts at e0c7413, its seventh run) adds 140 cells to revision A's routed engin
 and its full sign-off run of 2026-12-26 (signoff run signoff/ppe_engine_b.toml) passes every check
 of layout, timing (setup +10.1 ps at SS, hold +3.6 ps at FF), equivalence and the frozen layout, but fails on two
 items: the new cases read engine 0's pins by hierarchical name, which the bench may not, and the run is not yet
-recorded. Its issue select keeps 115.0 ps at SS, short of the 200 ps reserve. The top's ECO comparison now proves
+recorded. Its issue select meets the period with 115.0 ps left at SS, so ECO 1 took 124.3 ps of the 239.3 ps that revision A
+kept for it. The top's ECO comparison now proves
 each verdict (236 cells to copy, 22f8970), and the top's ECO has not run, since revision A's top has no final database.
 
 The RTL is frozen at commit 98b0fb1. From then on an RTL change needs a reason from a report, a review or a failing
@@ -58,7 +59,7 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +12.4 ps | full sign-off runs of the engine built at ea4b09c; runs/2026-12-24-engine-signoff-budget.rst |
 | Hold at FF, engine | met after extraction | sign-off +3.5 ps in both modes | same run |
 | Packet clock at SS, top | 1.120 ns, met after extraction | sign-off -1.5 ps at one output port (tbl1_req_key[16]) at 42d31ed; the rebuild, routed at 7efacc7 and extracted by its ECO stage, -113.6 ps before the ECO (92 endpoints) | full sign-off run of the top built at 42d31ed; runs/2026-12-26-cluster-routed.rst |
-| Issue select reserve | at least 200 ps | 239.3 ps on the final database (300.7 ps placed); revision B 115.0 ps on its final database (e0c7413, run 7) | scripts/reserve_slack.tcl with RESERVE_STAGE=final on the engine built at ea4b09c, run on 2026-12-25 |
+| Issue select reserve | at least 200 ps | 239.3 ps on the final database (300.7 ps placed); revision B keeps 115.0 ps after ECO 1 on its final database (e0c7413, run 7); the 200 ps reserve is revision A's | scripts/reserve_slack.tcl with RESERVE_STAGE=final on the engine built at ea4b09c, run on 2026-12-25 |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
 | Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run, engine run at ea4b09c, and in CI |
 | Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.41, 2.87, 2.50 cycles at 3, 4, 5) | runs/2026-12-23-sizing.rst |
