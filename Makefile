@@ -255,6 +255,7 @@ HANDOFF_SDC := openroad -no_init -exit -threads 1 scripts/handoff_sdc.tcl
 handoff:
 	env -u THREADS $(MAKE) --no-print-directory BLOCK=ppe_engine BUILD=build/ppe_engine VIEW_STAGE=final finish views
 	env -u THREADS $(MAKE) --no-print-directory BLOCK=ppe_cluster BUILD=build/ppe_cluster VIEW_STAGE=final finish views
+	$(MAKE) --no-print-directory eco-engine-b eco-cluster-b views-cluster-b
 	$(MAKE) --no-print-directory handoff-collect
 
 # Nothing is collected unless every level's files are there and its views and stream come from its current final
@@ -312,7 +313,7 @@ handoff-sdc-bad:
 SIGNOFF_RUN := build/signoff-run
 SIGNOFF_JOBS ?= 4
 SIGNOFF_STEPS := engine cluster engine-signoff cluster-signoff flat-timing flat-timing-bad scan-shift scan-shift-bad \
-  fourstate fourstate-bad
+  fourstate fourstate-bad engine-b cluster-b engine-b-signoff cluster-b-signoff handoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_RUN); rm -f $(SIGNOFF_RUN)/summary.txt; failed=0; \
@@ -346,11 +347,21 @@ signoff-fourstate:
 	$(MAKE) --no-print-directory fourstate
 signoff-fourstate-bad:
 	$(MAKE) --no-print-directory fourstate-bad
+signoff-engine-b:
+	$(MAKE) --no-print-directory eco-engine-b
+signoff-cluster-b:
+	$(MAKE) --no-print-directory eco-cluster-b views-cluster-b
+signoff-engine-b-signoff:
+	signoff run signoff/ppe_engine_b.toml -j $(SIGNOFF_JOBS)
+signoff-cluster-b-signoff:
+	signoff run signoff/ppe_cluster_b.toml -j $(SIGNOFF_JOBS)
+signoff-handoff:
+	$(MAKE) --no-print-directory handoff
 
 # Revision B: each change is a patch on a copy of the RTL and a functional ECO on revision A's routed database.
 # Revision A's databases are read by the recipes and never named as prerequisites, so nothing here rebuilds them. The
 # top's start can be pointed at a copy (CLUSTER_A_START) while revision A's top is rebuilt.
-.PHONY: eco-engine-b eco-cluster-b eco-count-engine-b eco-count-cluster-b eco-count-bad eco-wires-bad eco-diff-bad
+.PHONY: eco-engine-b eco-cluster-b views-cluster-b eco-count-engine-b eco-count-cluster-b eco-count-bad eco-wires-bad eco-diff-bad
 ECO_THREADS ?= 4
 ECO_LIMIT ?= 300
 ENGINE_B := build/ppe_engine_b
@@ -425,7 +436,13 @@ eco-cluster-b: $(CLUSTER_B)/eco.odb
 	  -rd in_def=$(CLUSTER_B)/final.def -rd in_files="$$(cat $(CLUSTER_B)/final.cells) $(ENGINE_B)/final.gds" -rd seal_file= \
 	  -rd out_file=$(CLUSTER_B)/final.gds -rd tech_file=$(CLUSTER_B)/final.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >$(CLUSTER_B)/logs/gds.log 2>&1 || { tail -n 20 $(CLUSTER_B)/logs/gds.log; exit 1; }
+	sha256sum $(CLUSTER_B)/final.def $(CLUSTER_B)/final.odb $(ENGINE_B)/final.gds >$(CLUSTER_B)/gds.stamp
 	$(MAKE) --no-print-directory eco-count-cluster-b
+
+# the top's views of revision B, for the hand-off
+views-cluster-b:
+	env -u THREADS $(MAKE) --no-print-directory BLOCK=ppe_cluster_b BUILD=$(CLUSTER_B) THREADS=$(ECO_THREADS) \
+	  VIEW_STAGE=final -o $(CLUSTER_B)/final.odb views
 
 # at most ECO_LIMIT cells added or moved at each level
 eco-count-engine-b:
