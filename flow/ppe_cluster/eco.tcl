@@ -32,6 +32,102 @@ proc wire_counts {} {
   return [list $nets $patches]
 }
 
+# The north and south pins sit over the engines, so an output port's last wire crosses an engine on M7 with no row
+# below it. The resizer's Steiner estimate of such a net can bend over the engine, where it finds no site for a
+# repeater and leaves the net as it was (94 of the 101 slew misses on the global routes of ff60f94 were output ports).
+# A buffer at the first free row inward from the pin takes the crossing, and the net to it lies in the spine.
+proc free_point_inward {bterm macros} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set step [[$block getTech] getDbUnitsPerMicron]
+  if {$y <= [$die yMin] + $step} {
+    set direction {0 1}
+  } elseif {$y >= [$die yMax] - $step} {
+    set direction {0 -1}
+  } elseif {$x <= [$die xMin] + $step} {
+    set direction {1 0}
+  } else {
+    set direction {-1 0}
+  }
+  lassign $direction dx dy
+  set limit [expr {max([$die dx], [$die dy])}]
+  for {set distance 0} {$distance < $limit} {incr distance $step} {
+    set px [expr {$x + $dx * $distance}]
+    set py [expr {$y + $dy * $distance}]
+    set inside 0
+    foreach macro $macros {
+      lassign $macro xl yl xh yh
+      if {$px >= $xl && $px <= $xh && $py >= $yl && $py <= $yh} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      # two microns clear of the halo, so that legalization keeps the buffer in the first rows
+      set px [expr {$px + $dx * 2 * $step}]
+      set py [expr {$py + $dy * 2 * $step}]
+      return [list [expr {$px / double($step)}] [expr {$py / double($step)}] [expr {$distance / double($step)}]]
+    }
+  }
+  return {}
+}
+
+# output ports over the slew limit, from the checker's own list
+proc slew_violating_output_ports {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set ports {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT"} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+proc buffer_port_wires {buffer_cell min_distance} {
+  set block [ord::get_db_block]
+  set halo [expr {round($::macro_halo * [[$block getTech] getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set added 0
+  foreach bterm [slew_violating_output_ports] {
+    set point [free_point_inward $bterm $macros]
+    if {$point eq {}} continue
+    lassign $point x y distance
+    if {$distance < $min_distance} continue
+    set name [$bterm getName]
+    incr added
+    # insert_buffer stops with a floating-point exception in the detailed placer's macro test (SIGFPE in
+    # Opendp::pointOffMacro) when the placer has not run in the session, so the buffer is put in by hand
+    set old_net [$bterm getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_wire_$added]
+    set new_net [odb::dbNet_create $block port_wire_net_$added]
+    $new_net setSigType SIGNAL
+    $bterm disconnect
+    $bterm connect $new_net
+    [$inst findITerm A] connect $old_net
+    [$inst findITerm Y] connect $new_net
+    set units [[$block getTech] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+  }
+  return $added
+}
+
 # The top's detailed route takes hours, so its ECO keeps every wire it can. Setup is mended by threshold swaps alone,
 # which keep each cell's footprint and pins, and the extracted parasitics stay true.
 # Extraction drops the router's patch rectangles from the database it runs on (74,304 of them, and the stream then
@@ -73,6 +169,8 @@ set over_limit [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 set added 0
 set rerouted 0
 set violations 0
+set port_wires 0
+set port_wire_cell BUFx6f_ASAP7_75t_R
 if {$setup_short || $hold_short || $over_limit} {
   set block [ord::get_db_block]
   set before {}
@@ -81,6 +179,11 @@ if {$setup_short || $hold_short || $over_limit} {
   }
   set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
   global_route -start_incremental
+  set port_wires [buffer_port_wires $port_wire_cell 10]
+  # the buffers above are put in by hand, which leaves the estimator's list of changed nets open, so every net is
+  # estimated once and the extracted wires are read back over the unchanged ones
+  estimate_parasitics -placement
+  read_extracted
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
   allow_hold_cells
@@ -126,7 +229,11 @@ if {$setup_short || $hold_short || $over_limit} {
   global_connect
   global_route -end_incremental
   set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
+  # The router visits every tile in its first passes even when most nets keep their wires, so the ECO's route costs
+  # about half of a full pass each time. It takes the route stage's 12 threads, pinned here.
+  set_thread_count 12
   detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+  set_thread_count $::env(THREADS)
   set violations [drt::detailed_route_num_drvs]
 }
 
@@ -137,6 +244,7 @@ check_placement -verbose
 set text "ECO on the routed database\n"
 append text [format "  threshold swaps     %d\n" $swapped]
 append text [format "  pins over the slew or capacitance limit after the swaps  %d\n" $over_limit]
+append text [format "  port wire buffers   %d\n" $port_wires]
 append text [format "  cells added         %d\n" $added]
 append text [format "  nets routed again   %d\n" $rerouted]
 append text [format "  router violations   %d\n" $violations]
