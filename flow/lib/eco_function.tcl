@@ -453,6 +453,21 @@ foreach inst $registers_added {
   connect_pin $inst SI [$next getNet]
   connect_pin [$next getInst] SI [output_net $inst QN]
   incr chained
+
+  # A register left at the mean of its data pins hung 150 ps late on a long leaf wire (450 ps of clock slew), which
+  # cost the dispatcher's choice that much setup and its inputs 200 ps of hold. It goes beside the leaf's register.
+  $inst setLocation {*}[$leaf getLocation]
+}
+
+# the logic follows its registers
+if {[llength $registers_added]} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    dict for {name inst} $created_cells {
+      if {[lsearch -exact $registers_added $inst] < 0} {
+        place_at_pins $inst
+      }
+    }
+  }
 }
 
 # The copied cells come with synthesis' drive strengths, too weak for the wires across the engine that they now
@@ -487,7 +502,12 @@ set masters_before {}
 dict for {name inst} $created_cells {
   dict set masters_before $name [[$inst getMaster] getName]
 }
-repair_timing -setup -setup_margin $reserve_margin -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# A level may let the sizing buffer the new nets too, which adds cells to the ECO's count.
+if {[info exists eco_sizing_buffers] && $eco_sizing_buffers} {
+  repair_timing -setup -setup_margin $reserve_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin $reserve_margin -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
 foreach object $held_objects {
   $object setDoNotTouch 0
 }
@@ -547,7 +567,12 @@ set fixed_nets [frozen_nets $block $touched]
 foreach net $fixed_nets {
   set_wire_type $net FIXED
 }
+# the router's first passes visit every tile of the level, so a large level gives its route more threads
+if {[info exists eco_route_threads]} {
+  set_thread_count $eco_route_threads
+}
 detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step $drc_report_step -verbose 1
+set_thread_count $::env(THREADS)
 set violations [drt::detailed_route_num_drvs]
 foreach net $fixed_nets {
   set_wire_type $net ROUTED

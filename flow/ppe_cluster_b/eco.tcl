@@ -6,3 +6,7 @@ set eco_ignored_ports {scan_out*}
 # the comparison proves every input unchanged that it leaves out, so no register needs to be named
 set eco_forced_registers {}
 set eco_reroute_nets {}
+# the top's route visits every tile of the cluster in each of its first passes
+set eco_route_threads 12
+# the new limit register drives compares beside every engine's credit count, so the sizing may buffer the new nets
+set eco_sizing_buffers 1
