@@ -258,6 +258,10 @@ both name the same context, the tbl0 response is taken and the tbl1 response is 
 The arbiter grants at most one engine on each port in each cycle, round robin over the engines with a request pending,
 and never one engine on both ports in the same cycle.
 
+A response at tbl0_rsp\_ or tbl1_rsp\_ in cycle c is at the engine's lkp_rsp0\_ or lkp_rsp1\_ pins in cycle c + 1. A
+request pulse on an engine's lkp_req in cycle q is at tbl0_req\_ or tbl1_req\_ in cycle q + 3 when its port has credit and
+no other engine waits.
+
 Ring
 ~~~~
 

@@ -1,6 +1,6 @@
 diff -ruN a/tb/ppe_stimulus_pkg.sv b/tb/ppe_stimulus_pkg.sv
---- a/tb/ppe_stimulus_pkg.sv	2026-12-25 21:54:53.621367383 +0000
-+++ b/tb/ppe_stimulus_pkg.sv	2026-12-25 21:54:53.630517734 +0000
+--- a/tb/ppe_stimulus_pkg.sv	2026-12-26 04:24:01.885576076 +0000
++++ b/tb/ppe_stimulus_pkg.sv	2026-12-26 04:24:01.889438890 +0000
 @@ -48,6 +48,12 @@
    localparam bit [1:0] PATH_SLOW = 2'b10;
    localparam bit [7:0] CODE_ORDER = 8'h4C;
@@ -32,7 +32,7 @@ diff -ruN a/tb/ppe_stimulus_pkg.sv b/tb/ppe_stimulus_pkg.sv
 +    return instructions;
 +  endfunction
 +
-+  // fixed contents, so that two runs see the same header bus
++  // fixed contents, so that two runs send the same headers
 +  function automatic header_t fixed_header(int number, bit [15:0] first_bytes);
 +    header_t header;
 +    for (int i = 0; i < HEADER_BYTES / 8; i++)
@@ -45,8 +45,8 @@ diff -ruN a/tb/ppe_stimulus_pkg.sv b/tb/ppe_stimulus_pkg.sv
      insn_t word;
      bit [15:0] mask;
 diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
---- a/tb/ppe_tb.sv	2026-12-25 21:54:53.621454266 +0000
-+++ b/tb/ppe_tb.sv	2026-12-25 22:20:38.305350332 +0000
+--- a/tb/ppe_tb.sv	2026-12-26 04:24:01.885640146 +0000
++++ b/tb/ppe_tb.sv	2026-12-26 04:24:01.889149016 +0000
 @@ -106,6 +106,8 @@
  
    string test_name;
@@ -65,31 +65,29 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
        $finish;
      end
-@@ -225,6 +227,23 @@
+@@ -225,6 +227,21 @@
    int order_contexts[$];
    longint order_cycles[$];
  
-+  // revision B: cycles of each header's result, held table responses and engine 0's pins
++  // revision B: cycles of each header's result, held table responses and the requests that the table takes
 +  localparam longint HELD = 64'h7FFF_FFFF_FFFF_FFFF;
 +  bit revision_b;
 +  longint result_cycles[int];
 +  bit table_hold;
-+  longint engine_request_cycles[$];
-+  int engine_request_contexts[$];
-+  longint engine_response_cycles[$];
-+  int engine_response_contexts[$];
-+  int engine_response_ports[$];
-+  longint engine_word_cycles[$];
++  longint request_cycles[$];
++  int request_tags[$];
++  int request_ports[$];
 +  bit word_watch;
 +  logic [63:0] word_request;
 +  longint word_sample_cycle;
++  longint word_ready_cycle;
 +  int word_tag;
 +  longint word_lead;
 +
    // pass-through
    logic [559:0] pt_history[3];
    int pt_samples;
-@@ -280,6 +299,8 @@
+@@ -280,6 +297,8 @@
  
    initial begin
      errors = 0;
@@ -98,15 +96,15 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      pkt_cycle = 0;
      ring_cycle = 0;
      pkt_rst_n = 1'b0;
-@@ -375,6 +396,7 @@
+@@ -375,6 +394,7 @@
    // packet clock domain of the testbench
    always @(posedge pkt_clk) begin
      pkt_cycle++;
-+    sample_engine_pins();
++    sample_word_ready();
  
      // first hdr_ready after a packet reset
      if (!pkt_rst_n) begin
-@@ -534,6 +556,7 @@
+@@ -534,6 +554,7 @@
                       describe_result(entry.result)));
      registers.result_count++;
      results_seen++;
@@ -114,16 +112,20 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      code_counts[entry.result[R_CODE_LO +: 8]]++;
      if (entry.result[R_LIMIT_BIT])
        limit_results++;
-@@ -580,7 +603,7 @@
+@@ -580,8 +601,11 @@
      request.tag = tag;
      request.key = key;
      request.issued = pkt_cycle;
 -    request.due = pkt_cycle + lookup_latency(key) - 1;
 +    request.due = table_hold ? HELD : pkt_cycle + lookup_latency(key) - 1;
      table_pending.push_back(request);
++    request_cycles.push_back(pkt_cycle);
++    request_tags.push_back(int'(tag));
++    request_ports.push_back(port);
      lookups_by_engine[engine]++;
      outstanding_by_engine[engine]++;
-@@ -718,6 +741,7 @@
+     if (engine == order_engine) begin
+@@ -718,6 +742,7 @@
    always @(posedge ring_clk) begin
      ring_slot_t slot;
      ring_cycle++;
@@ -131,7 +133,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
  
      if (!ring_rst_n) begin
        ring_reset_edge = ring_cycle;
-@@ -1089,6 +1113,8 @@
+@@ -1089,6 +1114,8 @@
    task automatic test_workload();
      localparam int COUNT = 2000;
      real interval;
@@ -140,7 +142,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      load_reference(8'hFF, reference_length);
      accept_cycles.delete();
      source_gap_max = 0;
-@@ -1098,6 +1124,15 @@
+@@ -1098,6 +1125,15 @@
      wait_drained();
      interval = real'(accept_cycles[COUNT - 101] - accept_cycles[100]) / real'(COUNT - 201);
      $display("FIGURE header_interval_cycles %0.2f", interval);
@@ -156,7 +158,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      if (interval > 3.0)
        fail($sformatf("header_interval_cycles %0.2f is above the goal of 3.0", interval));
      foreach (lookups_by_engine[e])
-@@ -2059,6 +2094,689 @@
+@@ -2059,6 +2095,697 @@
                           k != 0 ? "request for this node" : "message for another node", i + 1));
    endfunction
  
@@ -218,46 +220,35 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    eco_write(REG_ENGINE_ENABLE, {24'd0, mask});
 +  endtask
 +
-+  // engine 0's lookup and header pins, sampled at the edge like the cluster's ports
-+  function automatic void sample_engine_pins();
-+    if (!pkt_rst_n)
-+      return;
-+    if (dut.u_engine_0.lkp_req) begin
-+      engine_request_cycles.push_back(pkt_cycle);
-+      engine_request_contexts.push_back(int'(dut.u_engine_0.lkp_req_ctx));
-+    end
-+    if (dut.u_engine_0.lkp_rsp0_valid) begin
-+      engine_response_cycles.push_back(pkt_cycle);
-+      engine_response_contexts.push_back(int'(dut.u_engine_0.lkp_rsp0_ctx));
-+      engine_response_ports.push_back(0);
-+    end
-+    if (dut.u_engine_0.lkp_rsp1_valid) begin
-+      engine_response_cycles.push_back(pkt_cycle);
-+      engine_response_contexts.push_back(int'(dut.u_engine_0.lkp_rsp1_ctx));
-+      engine_response_ports.push_back(1);
-+    end
-+    if (dut.u_engine_0.hdr_valid && dut.u_engine_0.hdr_sel && dut.u_engine_0.hdr_prog)
-+      engine_word_cycles.push_back(pkt_cycle);
++  // A LOOKUP picked in cycle f pulses lkp_req at the engine's pins in f + 3, and the arbiter's pending flag, grant
++  // and request register hand it to the table at the edge f + 6 when no other request waits. A response driven at
++  // edge R is in the arbiter's port register from R + 1 and at the engine's pins in the cycle that ends at R + 2.
++  localparam int PICK_TO_TABLE = 6;
++  localparam int RESPONSE_TO_PINS = 2;
++
++  // hdr_ready falls once the dispatcher holds the program word, which follows the write to IMEM_DATA3
++  function automatic void sample_word_ready();
++    if (word_watch && word_sample_cycle >= 0 && word_ready_cycle < 0 && pkt_rst_n && !hdr_ready)
++      word_ready_cycle = pkt_cycle;
 +  endfunction
 +
 +  // A response that must meet a program word is timed from the ring edge at which the node takes the write to
-+  // IMEM_DATA3, because hdr_ready falls only one cycle ahead of the word. No packet edge meets a ring edge, so
-+  // the word follows that edge by a fixed number of packet cycles.
++  // IMEM_DATA3, because hdr_ready falls too late to launch it. No packet edge meets a ring edge, so hdr_ready
++  // falls a fixed number of packet cycles after that edge.
 +  function automatic void sample_word_request();
 +    if (word_watch && ring_rst_n && ring_in_valid && ring_in_data == word_request && word_sample_cycle < 0) begin
 +      word_sample_cycle = pkt_cycle;
++      if (!hdr_ready)
++        fail("testbench: hdr_ready was low before the program word was written");
 +      if (word_tag >= 0 && !time_response(word_tag, pkt_cycle + word_lead))
 +        fail($sformatf("testbench: no held request of tag %h to meet the program word", word_tag));
 +    end
 +  endfunction
 +
-+  function automatic void clear_engine_pins();
-+    engine_request_cycles.delete();
-+    engine_request_contexts.delete();
-+    engine_response_cycles.delete();
-+    engine_response_contexts.delete();
-+    engine_response_ports.delete();
-+    engine_word_cycles.delete();
++  function automatic void clear_requests();
++    request_cycles.delete();
++    request_tags.delete();
++    request_ports.delete();
 +  endfunction
 +
 +  function automatic bit table_holds(logic [TAG_BITS-1:0] tag);
@@ -288,27 +279,31 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +      end
 +  endfunction
 +
-+  function automatic longint pin_event(bit response, int context_number, longint after);
-+    if (response) begin
-+      foreach (engine_response_cycles[i])
-+        if (engine_response_cycles[i] > after && engine_response_contexts[i] == context_number)
-+          return engine_response_cycles[i];
-+    end else begin
-+      foreach (engine_request_cycles[i])
-+        if (engine_request_cycles[i] > after && engine_request_contexts[i] == context_number)
-+          return engine_request_cycles[i];
-+    end
++  function automatic longint request_after(logic [TAG_BITS-1:0] tag, longint after);
++    foreach (request_cycles[i])
++      if (request_cycles[i] > after && request_tags[i] == int'(tag))
++        return request_cycles[i];
 +    return -1;
 +  endfunction
 +
-+  task automatic wait_pin(bit response, int context_number, longint after, output longint cycle);
++  // edge at which the table takes the next request of this tag
++  task automatic wait_request(logic [TAG_BITS-1:0] tag, longint after, output longint cycle);
 +    longint deadline;
 +    deadline = pkt_cycle + 400;
-+    cycle = pin_event(response, context_number, after);
++    cycle = request_after(tag, after);
 +    while (cycle < 0 && pkt_cycle < deadline) begin
 +      @(negedge pkt_clk);
-+      cycle = pin_event(response, context_number, after);
++      cycle = request_after(tag, after);
 +    end
++  endtask
++
++  // edge at which the table drives the next response of this tag
++  task automatic wait_response(logic [TAG_BITS-1:0] tag, longint after, output longint cycle);
++    longint deadline;
++    deadline = pkt_cycle + 400;
++    while (response_cycle[tag] <= after && pkt_cycle < deadline)
++      @(negedge pkt_clk);
++    cycle = (response_cycle[tag] > after) ? response_cycle[tag] : -1;
 +  endtask
 +
 +  task automatic wait_table_request(logic [TAG_BITS-1:0] tag, output bit found);
@@ -323,7 +318,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +  // the ready contexts less the one picked in the cycle before, and the first after the last pick wins. A waking
 +  // context joins them in r + 1 in revision B and in r + 2 in revision A, and leaves them once it is picked.
 +  function automatic longint rule_pick(int target, bit [NUM_CONTEXTS-1:0] waking, bit [NUM_CONTEXTS-1:0] spinners,
-+                                       int last, longint start, longint r, bit word, bit revision);
++                                       int last, longint start, longint r, bit revision);
 +    bit [NUM_CONTEXTS-1:0] candidates;
 +    int previous;
 +    int pick;
@@ -334,8 +329,6 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +        candidates = candidates | waking;
 +      if (previous >= 0)
 +        candidates[previous] = 1'b0;
-+      if (word && cycle == r + 1)
-+        candidates = '0;
 +      pick = -1;
 +      for (int k = 1; k <= NUM_CONTEXTS && pick < 0; k++)
 +        if (candidates[(last + k) % NUM_CONTEXTS])
@@ -353,8 +346,8 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +
 +  // one waking context, picked last in f2 for its second lookup
 +  function automatic longint expected_issue(int waking, bit [NUM_CONTEXTS-1:0] spinners, longint f2, longint r,
-+                                            bit word, bit revision);
-+    return rule_pick(waking, NUM_CONTEXTS'(1) << waking, spinners, waking, f2 + 1, r, word, revision);
++                                            bit revision);
++    return rule_pick(waking, NUM_CONTEXTS'(1) << waking, spinners, waking, f2 + 1, r, revision);
 +  endfunction
 +
 +  typedef enum int {
@@ -373,9 +366,14 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +  // 33 lookups, one more than port 0's credits
 +  localparam int PAIR_PRELOAD = 11;
 +
++  // responses timed from the fall of hdr_ready for the program word, to find the one select cycle that it takes
++  localparam int WORD_FIRST = -1;
++  localparam int WORD_LAST = 2;
++
 +  ppe_program wake;
 +  int wake_misses[WAKE_PAIR_SPINNER + 1];
 +  int wake_runs[WAKE_PAIR_SPINNER + 1];
++  int word_steps[WORD_LAST - WORD_FIRST + 1];
 +
 +  // word WAKE_LOOP rewritten with its own value, sent by the write to IMEM_DATA3
 +  task automatic prepare_loop_word();
@@ -391,6 +389,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    word = wake.words[WAKE_LOOP];
 +    word_request = ring_request(1'b1, REG_IMEM_DATA3, word[127:96]);
 +    word_sample_cycle = -1;
++    word_ready_cycle = -1;
 +    eco_write(REG_IMEM_DATA3, word[127:96]);
 +  endtask
 +
@@ -407,27 +406,26 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +  endfunction
 +
 +  // Headers 0 to 4 take contexts 0 to 4 of the idle engine 0. The context under test gets its first response
-+  // 100 cycles after the last header, and its second is timed from the request pulse of that lookup, which
-+  // leaves three cycles after the lookup was picked.
-+  task automatic wake_case(wake_case_t kind, int waking, int delay, int word_offset);
++  // 100 cycles after the last header. The table takes its second request in f2 + 6 and its third in f3 + 6. In the
++  // program word case delay counts from the fall of hdr_ready, and f3 - r is returned for the caller to judge.
++  task automatic wake_case(wake_case_t kind, int waking, int delay, int word_offset, output int step);
 +    bit [NUM_CONTEXTS-1:0] spinners;
 +    logic [TAG_BITS-1:0] tag;
 +    longint last_header;
 +    longint sent;
-+    longint arrived;
-+    longint lag;
++    longint taken;
 +    longint f2;
 +    longint f3;
 +    longint r;
 +    longint target;
 +    longint due;
-+    longint word_cycle;
 +    longint expected;
 +    longint other;
 +    bit found;
 +    string name;
 +    string verdict;
 +
++    step = -1;
 +    spinners = '0;
 +    if (kind == WAKE_ONE_READY || kind == WAKE_TWO_READY)
 +      spinners[(waking + 1) % NUM_CONTEXTS] = 1'b1;
@@ -437,14 +435,14 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +      spinners = ~(NUM_CONTEXTS'(1) << waking);
 +    tag = TAG_BITS'(waking);
 +    if (kind == WAKE_PROGRAM_WORD)
-+      name = $sformatf("%s, W %0d", wake_name(kind), waking);
++      name = $sformatf("%s, W %0d, hdr_ready fall %0d", wake_name(kind), waking, delay);
 +    else
 +      name = $sformatf("%s, W %0d, d %0d", wake_name(kind), waking, delay);
 +
 +    wait_drained();
 +    if (kind == WAKE_PROGRAM_WORD)
 +      prepare_loop_word();
-+    clear_engine_pins();
++    clear_requests();
 +    table_hold = 1'b1;
 +    for (int c = 0; c < NUM_CONTEXTS; c++)
 +      queue_header(fixed_header(c, spinners[c] ? SPIN_MARK : 16'h0000), {16'hEC01, 8'(waking), 8'(c)});
@@ -452,7 +450,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +      @(negedge pkt_clk);
 +    last_header = accept_cycles[accept_cycles.size() - 1];
 +
-+    // first lookup answered, and the delay from the table port to engine 0's pins taken from it
++    // first lookup answered
 +    wait_table_request(tag, found);
 +    if (!found) begin
 +      fail($sformatf("%s: no first lookup from context %0d", name, waking));
@@ -460,26 +458,20 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +      return;
 +    end
 +    void'(time_response(tag, (last_header + 100 > pkt_cycle) ? last_header + 100 : pkt_cycle + 1));
-+    while (table_holds(tag))
-+      @(negedge pkt_clk);
-+    sent = response_cycle[tag];
-+    wait_pin(1'b1, waking, sent, arrived);
-+    lag = arrived - sent;
++    wait_response(tag, last_header, sent);
 +
 +    // second lookup picked in f2
-+    wait_pin(1'b0, waking, arrived, f2);
-+    wait_table_request(tag, found);
-+    if (f2 < 0 || !found) begin
++    wait_request(tag, sent, taken);
++    if (sent < 0 || taken < 0) begin
 +      fail($sformatf("%s: no second lookup from context %0d", name, waking));
 +      release_table();
 +      return;
 +    end
-+    f2 -= 3;
++    f2 = taken - PICK_TO_TABLE;
 +    if (kind == WAKE_PROGRAM_WORD) begin
-+      word_lead = word_offset - lag;
++      word_lead = word_offset + delay - RESPONSE_TO_PINS;
 +      if (word_lead < 1) begin
-+        fail($sformatf("testbench: a response takes %0d cycles to the pins and a word %0d, so they cannot meet",
-+                       lag, word_offset));
++        fail($sformatf("testbench: hdr_ready falls %0d cycles after the ring edge, too soon to meet", word_offset));
 +        release_table();
 +        return;
 +      end
@@ -489,14 +481,16 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +      wait_pkt(20);
 +      word_watch = 1'b0;
 +      word_tag = -1;
-+      if (word_sample_cycle < 0) begin
-+        fail($sformatf("testbench: %s: the response was not timed to the program word", name));
++      if (word_sample_cycle < 0 || word_ready_cycle != word_sample_cycle + word_offset) begin
++        fail($sformatf("testbench: %s: hdr_ready fell %0d cycles after the ring edge, %0d before", name,
++                       word_ready_cycle - word_sample_cycle, word_offset));
 +        release_table();
 +        return;
 +      end
++      target = word_ready_cycle + delay;
 +    end else begin
 +      target = f2 + delay;
-+      due = target - lag;
++      due = target - RESPONSE_TO_PINS;
 +      if (due <= pkt_cycle)
 +        fail($sformatf("testbench: %s: the response for cycle %0d had to leave in %0d, now %0d", name, target, due,
 +                       pkt_cycle));
@@ -504,55 +498,84 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    end
 +
 +    // response at the pins in r, third lookup picked in f3
-+    wait_pin(1'b1, waking, f2 + 3, r);
-+    wait_pin(1'b0, waking, r, f3);
-+    if (r < 0 || f3 < 0) begin
-+      fail($sformatf("%s: no second response or third lookup at engine 0's pins", name));
++    wait_response(tag, taken, sent);
++    wait_request(tag, sent, taken);
++    if (sent < 0 || taken < 0) begin
++      fail($sformatf("%s: no second response or third lookup of context %0d", name, waking));
 +      release_table();
 +      return;
 +    end
-+    f3 -= 3;
-+    if (kind == WAKE_PROGRAM_WORD) begin
-+      word_cycle = -1;
-+      foreach (engine_word_cycles[i])
-+        if (engine_word_cycles[i] > f2 && word_cycle < 0)
-+          word_cycle = engine_word_cycles[i];
-+      if (word_cycle != r)
-+        fail($sformatf("testbench: %s: response at the pins in %0d, program word in %0d", name, r, word_cycle));
-+    end else if (r != target)
-+      fail($sformatf("testbench: %s: response at the pins in f2 + %0d, wanted f2 + %0d", name, r - f2, delay));
++    r = sent + RESPONSE_TO_PINS;
++    f3 = taken - PICK_TO_TABLE;
++    if (r != target)
++      fail($sformatf("testbench: %s: response at the pins in %0d, wanted %0d", name, r, target));
 +
-+    expected = expected_issue(waking, spinners, f2, r, kind == WAKE_PROGRAM_WORD, revision_b);
-+    other = expected_issue(waking, spinners, f2, r, kind == WAKE_PROGRAM_WORD, !revision_b);
-+    verdict = (f3 == expected) ? "pass" : "MISS";
-+    $display("wake case %s: f2 %0d, r = f2 + %0d, f3 = r + %0d, expected r + %0d (revision %s r + %0d): %s", name,
-+             f2, r - f2, f3 - r, expected - r, revision_b ? "A" : "B", other - r, verdict);
-+    if (f3 != expected) begin
-+      fail($sformatf("%s: third lookup picked in r + %0d, expected r + %0d", name, f3 - r, expected - r));
++    if (kind == WAKE_PROGRAM_WORD) begin
++      step = int'(f3 - r);
++      $display("wake case %s: f2 %0d, r = f2 + %0d, f3 = r + %0d", name, f2, r - f2, f3 - r);
++    end else begin
++      expected = expected_issue(waking, spinners, f2, r, revision_b);
++      other = expected_issue(waking, spinners, f2, r, !revision_b);
++      verdict = (f3 == expected) ? "pass" : "MISS";
++      $display("wake case %s: f2 %0d, r = f2 + %0d, f3 = r + %0d, expected r + %0d (revision %s r + %0d): %s", name,
++               f2, r - f2, f3 - r, expected - r, revision_b ? "A" : "B", other - r, verdict);
++      if (f3 != expected)
++        fail($sformatf("%s: third lookup picked in r + %0d, expected r + %0d", name, f3 - r, expected - r));
 +    end
 +
 +    // the cases worked through in the verification plan
 +    if (kind == WAKE_TWO_READY && waking == 2 && r - f2 == 20 &&
-+        (expected_issue(2, spinners, f2, r, 0, 1) != r + 1 || expected_issue(2, spinners, f2, r, 0, 0) != r + 3))
++        (expected_issue(2, spinners, f2, r, 1) != r + 1 || expected_issue(2, spinners, f2, r, 0) != r + 3))
 +      fail("testbench: the rule gives other cycles than the plan for W 2, d 20");
 +    if (kind == WAKE_TWO_READY && waking == 2 && r - f2 != 20 &&
-+        (expected_issue(2, spinners, f2, r, 0, 1) != r + 2 || expected_issue(2, spinners, f2, r, 0, 0) != r + 2))
++        (expected_issue(2, spinners, f2, r, 1) != r + 2 || expected_issue(2, spinners, f2, r, 0) != r + 2))
 +      fail("testbench: the rule gives other cycles than the plan for W 2, d 19 or 21");
 +    if (kind == WAKE_FOUR_READY && r - f2 >= 19 && r - f2 <= 22 &&
-+        (expected_issue(waking, spinners, f2, r, 0, 1) - r != FOUR_READY_PLAN[1][r - f2 - 19] ||
-+         expected_issue(waking, spinners, f2, r, 0, 0) - r != FOUR_READY_PLAN[0][r - f2 - 19]))
++        (expected_issue(waking, spinners, f2, r, 1) - r != FOUR_READY_PLAN[1][r - f2 - 19] ||
++         expected_issue(waking, spinners, f2, r, 0) - r != FOUR_READY_PLAN[0][r - f2 - 19]))
 +      fail($sformatf("testbench: the rule gives other cycles than the plan for W %0d, d %0d", waking, r - f2));
 +
 +    release_table();
 +    wait_drained();
 +  endtask
 +
-+  function automatic int response_port(int context_number, longint cycle);
-+    foreach (engine_response_cycles[i])
-+      if (engine_response_cycles[i] == cycle && engine_response_contexts[i] == context_number)
-+        return engine_response_ports[i];
-+    return -1;
-+  endfunction
++  // The program word takes one select cycle, so exactly one response time of the sweep issues a cycle late, and
++  // it must be the same one for every context.
++  task automatic word_sweep(int waking, int word_offset, inout int bump_first);
++    int base;
++    int bumps;
++    int bump;
++    int errors_before;
++    string steps;
++    string verdict;
++
++    errors_before = errors;
++    base = revision_b ? 1 : 2;
++    bumps = 0;
++    bump = WORD_FIRST - 1;
++    for (int k = WORD_FIRST; k <= WORD_LAST; k++) begin
++      wake_case(WAKE_PROGRAM_WORD, waking, k, word_offset, word_steps[k - WORD_FIRST]);
++      if (word_steps[k - WORD_FIRST] == base + 1) begin
++        bumps++;
++        bump = k;
++      end else if (word_steps[k - WORD_FIRST] != base)
++        bumps += 2;
++    end
++    if (bump_first < WORD_FIRST && bumps == 1)
++      bump_first = bump;
++    steps = "";
++    foreach (word_steps[i])
++      steps = {steps, $sformatf(" %0d", word_steps[i])};
++    verdict = (bumps == 1 && bump > WORD_FIRST && bump < WORD_LAST && bump == bump_first) ? "pass" : "MISS";
++    $display("wake case program word, W %0d: f3 - r of%s for responses at hdr_ready fall %0d to %0d, expected %0d but one %0d: %s",
++             waking, steps, WORD_FIRST, WORD_LAST, base, base + 1, verdict);
++    if (verdict != "pass")
++      fail($sformatf("program word, W %0d: f3 - r of%s, expected %0d but a single %0d inside the sweep, at hdr_ready fall + %0d as for the first context",
++                     waking, steps, base, base + 1, bump_first));
++    wake_runs[WAKE_PROGRAM_WORD]++;
++    if (errors != errors_before)
++      wake_misses[WAKE_PROGRAM_WORD]++;
++  endtask
 +
 +  function automatic int table_port(logic [TAG_BITS-1:0] tag);
 +    foreach (table_pending[i])
@@ -579,18 +602,13 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    longint last_header;
 +    longint start;
 +    longint sent;
-+    longint arrived;
-+    longint lag;
++    longint taken[2];
 +    longint f2[2];
-+    longint issued_first;
 +    longint r;
 +    longint due;
-+    longint landed[2];
-+    longint pulses[2];
 +    longint picks[2][2];
 +    int spinner;
 +    int wanted_port;
-+    int seen_port;
 +    int winner[2];
 +    int seen_winner;
 +    bit found;
@@ -614,7 +632,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +                     second_on_port0 ? "W" : "V");
 +
 +    wait_drained();
-+    clear_engine_pins();
++    clear_requests();
 +    if (table_debt[0] != TABLE_DEPTH) begin
 +      fail($sformatf("testbench: %s: port 0 has %0d credits at the start, none expected", name,
 +                     TABLE_DEPTH - table_debt[0]));
@@ -643,33 +661,25 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    void'(time_response(tags[0], start));
 +    void'(time_response(tags[1], start + 15));
 +
-+    // second lookups picked in f2V and f2W, the delay to the pins taken from W's first response
++    // second lookups picked in f2V and f2W
 +    for (int i = 0; i < 2; i++) begin
-+      while (table_holds(tags[i]))
-+        @(negedge pkt_clk);
-+      sent = response_cycle[tags[i]];
-+      wait_pin(1'b1, contexts[i], sent, arrived);
-+      wait_pin(1'b0, contexts[i], arrived, f2[i]);
-+      wait_table_request(tags[i], found);
-+      if (arrived < 0 || f2[i] < 0 || !found) begin
++      wait_response(tags[i], last_header, sent);
++      wait_request(tags[i], sent, taken[i]);
++      if (sent < 0 || taken[i] < 0) begin
 +        fail($sformatf("%s: no second lookup from context %0d", name, contexts[i]));
 +        release_table();
 +        return;
 +      end
-+      lag = arrived - sent;
-+      if (i == 0) begin
-+        issued_first = pkt_cycle;
-+        if (second_on_port0) begin
-+          give_port0_credit();
-+          if (!table_holds(tags[1]))
-+            fail($sformatf("testbench: %s: the tbl0_credit pulse came after W's first response", name));
-+        end
++      if (i == 0 && second_on_port0) begin
++        give_port0_credit();
++        if (!table_holds(tags[1]))
++          fail($sformatf("testbench: %s: the tbl0_credit pulse came after W's first response", name));
 +      end
-+      f2[i] -= 3;
++      f2[i] = taken[i] - PICK_TO_TABLE;
 +    end
-+    if (f2[1] + 3 <= issued_first)
-+      fail($sformatf("testbench: %s: W's second request left in %0d, before V's reached the table in %0d", name,
-+                     f2[1] + 3, issued_first));
++    if (taken[1] <= taken[0])
++      fail($sformatf("testbench: %s: the table took W's second request in %0d, V's in %0d", name, taken[1],
++                     taken[0]));
 +    for (int i = 0; i < 2; i++) begin
 +      wanted_port = (i == 1) == second_on_port0 ? 0 : 1;
 +      if (table_port(tags[i]) != wanted_port) begin
@@ -680,53 +690,50 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +      end
 +    end
 +
-+    // both second responses at the pins in r = f2W + d
++    // both second responses at the pins in r = f2W + d, each on the port of its request
 +    r = f2[1] + delay;
-+    due = r - lag;
++    due = r - RESPONSE_TO_PINS;
 +    if (due <= pkt_cycle)
 +      fail($sformatf("testbench: %s: the responses for cycle %0d had to leave in %0d, now %0d", name, r, due,
 +                     pkt_cycle));
 +    void'(time_response(tags[0], due));
 +    void'(time_response(tags[1], due));
 +    for (int i = 0; i < 2; i++) begin
-+      wait_pin(1'b1, contexts[i], f2[1] + 3, landed[i]);
-+      wanted_port = (i == 1) == second_on_port0 ? 0 : 1;
-+      seen_port = response_port(contexts[i], landed[i]);
-+      if (landed[i] != r || seen_port != wanted_port) begin
-+        fail($sformatf("testbench: %s: response for %0d at the pins in f2W + %0d on port %0d, wanted f2W + %0d",
-+                       name, contexts[i], landed[i] - f2[1], seen_port, delay));
++      wait_response(tags[i], taken[i], sent);
++      if (sent != due) begin
++        fail($sformatf("testbench: %s: response for %0d driven at %0d, wanted %0d", name, contexts[i], sent, due));
 +        release_table();
 +        return;
 +      end
 +    end
 +
-+    // third lookups, one request pulse each
++    // third lookups at the table, the first of them as the scheduler's first pick after r
 +    for (int i = 0; i < 2; i++) begin
-+      wait_pin(1'b0, contexts[i], r, pulses[i]);
-+      if (pulses[i] < 0) begin
-+        fail($sformatf("%s: no third lookup from context %0d at engine 0's pins", name, contexts[i]));
++      wait_request(tags[i], due, taken[i]);
++      if (taken[i] < 0) begin
++        fail($sformatf("%s: no third lookup from context %0d", name, contexts[i]));
 +        release_table();
 +        return;
 +      end
 +    end
-+    seen_winner = pulses[0] < pulses[1] ? 0 : 1;
++    seen_winner = taken[0] < taken[1] ? 0 : 1;
 +
 +    // picks by the rule for both revisions, the revision under test first
 +    for (int k = 0; k < 2; k++)
 +      for (int i = 0; i < 2; i++)
-+        picks[k][i] = rule_pick(contexts[i], waking, spinners, second, f2[1] + 1, r, 0, (k == 0) == revision_b);
++        picks[k][i] = rule_pick(contexts[i], waking, spinners, second, f2[1] + 1, r, (k == 0) == revision_b);
 +    for (int k = 0; k < 2; k++)
 +      winner[k] = (picks[k][1] >= 0 && (picks[k][0] < 0 || picks[k][1] < picks[k][0])) ? 1 : 0;
-+    verdict = (seen_winner == winner[0] && pulses[seen_winner] == picks[0][winner[0]] + 3) ? "pass" : "MISS";
++    verdict = (seen_winner == winner[0] && taken[seen_winner] == picks[0][winner[0]] + PICK_TO_TABLE) ? "pass" : "MISS";
 +    $display("wake case %s: f2V %0d, f2W %0d, r = f2W + %0d, %s", name, f2[0], f2[1], r - f2[1],
-+             $sformatf("first L3 request from %0d in r + %0d, expected %0d in r + %0d (revision %s %0d in r + %0d): %s",
-+                       contexts[seen_winner], pulses[seen_winner] - r, contexts[winner[0]],
-+                       picks[0][winner[0]] + 3 - r, revision_b ? "A" : "B", contexts[winner[1]],
-+                       picks[1][winner[1]] + 3 - r, verdict));
++             $sformatf("first L3 from %0d picked in r + %0d, expected %0d in r + %0d (revision %s %0d in r + %0d): %s",
++                       contexts[seen_winner], taken[seen_winner] - PICK_TO_TABLE - r, contexts[winner[0]],
++                       picks[0][winner[0]] - r, revision_b ? "A" : "B", contexts[winner[1]],
++                       picks[1][winner[1]] - r, verdict));
 +    if (verdict != "pass")
-+      fail($sformatf("%s: first third-lookup request from context %0d in r + %0d, expected context %0d in r + %0d",
-+                     name, contexts[seen_winner], pulses[seen_winner] - r, contexts[winner[0]],
-+                     picks[0][winner[0]] + 3 - r));
++      fail($sformatf("%s: first third lookup from context %0d picked in r + %0d, expected context %0d in r + %0d",
++                     name, contexts[seen_winner], taken[seen_winner] - PICK_TO_TABLE - r, contexts[winner[0]],
++                     picks[0][winner[0]] - r));
 +
 +    // the cases worked through in the verification plan: X is V alone, else the first of V and W after the
 +    // spinner, picked in r + 1 in revision B and in r + 2 in revision A
@@ -737,10 +744,10 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +          winner[0] = 0;
 +        else if ((spinner + k) % NUM_CONTEXTS == second)
 +          winner[0] = 1;
-+    if (rule_pick(contexts[winner[0]], waking, spinners, second, f2[1] + 1, r, 0, 1) != r + 1 ||
-+        rule_pick(contexts[winner[0]], waking, spinners, second, f2[1] + 1, r, 0, 0) != r + 2 ||
-+        rule_pick(contexts[1 - winner[0]], waking, spinners, second, f2[1] + 1, r, 0, 1) <= r + 1 ||
-+        rule_pick(contexts[1 - winner[0]], waking, spinners, second, f2[1] + 1, r, 0, 0) <= r + 2)
++    if (rule_pick(contexts[winner[0]], waking, spinners, second, f2[1] + 1, r, 1) != r + 1 ||
++        rule_pick(contexts[winner[0]], waking, spinners, second, f2[1] + 1, r, 0) != r + 2 ||
++        rule_pick(contexts[1 - winner[0]], waking, spinners, second, f2[1] + 1, r, 1) <= r + 1 ||
++        rule_pick(contexts[1 - winner[0]], waking, spinners, second, f2[1] + 1, r, 0) <= r + 2)
 +      fail($sformatf("testbench: the rule gives other picks than the plan for %s", name));
 +
 +    release_table();
@@ -752,6 +759,8 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    int offsets[$];
 +    bit same;
 +    int errors_before;
++    int step;
++    int bump_first;
 +
 +    // these cases take about 120 us, past the limit that suits the other runs
 +    if ($realtime + ISSUE_LIMIT_NS > time_limit_ns)
@@ -766,44 +775,45 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    settle_allowed_engines();
 +    word_tag = -1;
 +
-+    // packet cycles from the ring edge that takes the write to the program word at engine 0's pins
++    // packet cycles from the ring edge that takes the write to the fall of hdr_ready
 +    for (int i = 0; i < 3; i++) begin
 +      prepare_loop_word();
-+      engine_word_cycles.delete();
 +      word_watch = 1'b1;
 +      send_loop_word();
 +      wait_pkt(40);
 +      word_watch = 1'b0;
-+      if (engine_word_cycles.size() != 1 || word_sample_cycle < 0)
-+        fail($sformatf("testbench: %0d program words at engine 0's pins after one write", engine_word_cycles.size()));
++      if (word_sample_cycle < 0 || word_ready_cycle < 0)
++        fail("testbench: hdr_ready did not fall after a program word was written");
 +      else
-+        offsets.push_back(int'(engine_word_cycles[0] - word_sample_cycle));
++        offsets.push_back(int'(word_ready_cycle - word_sample_cycle));
 +    end
 +    foreach (offsets[i])
 +      if (offsets[i] != offsets[0])
 +        same = 1'b0;
 +    if (offsets.size() == 0 || !same) begin
-+      fail($sformatf("testbench: program words reach engine 0 %p cycles after the ring edge that takes the write",
-+                     offsets));
++      fail($sformatf("testbench: hdr_ready falls %p cycles after the ring edge that takes the write", offsets));
 +      return;
 +    end
-+    $display("program words reach engine 0's pins %0d packet cycles after the ring edge that takes the write",
++    $display("hdr_ready falls %0d packet cycles after the ring edge that takes the write of a program word",
 +             offsets[0]);
 +
 +    foreach (wake_misses[k]) begin
 +      wake_misses[k] = 0;
 +      wake_runs[k] = 0;
 +    end
-+    for (int kind = WAKE_ALONE; kind <= WAKE_PROGRAM_WORD; kind++)
++    for (int kind = WAKE_ALONE; kind <= WAKE_FOUR_READY; kind++)
 +      for (int waking = 0; waking < NUM_CONTEXTS; waking++)
 +        for (int delay = 19; delay <= 22; delay++)
-+          if ((kind != WAKE_PROGRAM_WORD || delay == 20) && (kind == WAKE_FOUR_READY || delay <= 21)) begin
++          if (kind == WAKE_FOUR_READY || delay <= 21) begin
 +            errors_before = errors;
-+            wake_case(wake_case_t'(kind), waking, delay, offsets[0]);
++            wake_case(wake_case_t'(kind), waking, delay, offsets[0], step);
 +            wake_runs[kind]++;
 +            if (errors != errors_before)
 +              wake_misses[kind]++;
 +          end
++    bump_first = WORD_FIRST - 1;
++    for (int waking = 0; waking < NUM_CONTEXTS; waking++)
++      word_sweep(waking, offsets[0], bump_first);
 +
 +    // preload that leaves port 0 without credit for the cases of two responses
 +    while (table_credits.size() > 0)
@@ -846,7 +856,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // run selection
    initial begin : main
      int seed;
-@@ -2069,6 +2787,8 @@
+@@ -2069,6 +2796,8 @@
        test_name = "workload";
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
@@ -855,7 +865,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      case (test_name)
        "protocols", "ring_reset", "ring_busy": ring_node_id = 2'd1;
        "workload", "pkt_reset", "passthru": ring_node_id = 2'd2;
-@@ -2098,7 +2818,11 @@
+@@ -2098,7 +2827,11 @@
        "ring_busy": test_ring_busy();
        "passthru": test_passthru();
        "instruction_set": test_instruction_set();
@@ -868,7 +878,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_drained();
-@@ -2109,6 +2833,7 @@
+@@ -2109,6 +2842,7 @@
               ring_busy_replies, lookups_by_engine);
      $display("first hdr_ready after a packet reset: edge %0d to %0d after release", ready_edges_min,
               ready_edges_max);
@@ -876,7 +886,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -2118,7 +2843,9 @@
+@@ -2118,7 +2852,9 @@
  
    initial begin : watchdog
      #(TIME_LIMIT_NS);

@@ -1,6 +1,6 @@
 diff -ruN a/tb/ppe_model_pkg.sv b/tb/ppe_model_pkg.sv
---- a/tb/ppe_model_pkg.sv	2026-12-25 18:25:17.833450037 +0000
-+++ b/tb/ppe_model_pkg.sv	2026-12-25 18:25:17.836253084 +0000
+--- a/tb/ppe_model_pkg.sv	2026-12-26 04:24:01.916551539 +0000
++++ b/tb/ppe_model_pkg.sv	2026-12-26 04:24:01.920752237 +0000
 @@ -288,6 +288,8 @@
      int unsigned header_count;
      int unsigned result_count;
@@ -32,8 +32,8 @@ diff -ruN a/tb/ppe_model_pkg.sv b/tb/ppe_model_pkg.sv
        endcase
        if (write)
 diff -ruN a/tb/ppe_stimulus_pkg.sv b/tb/ppe_stimulus_pkg.sv
---- a/tb/ppe_stimulus_pkg.sv	2026-12-25 18:25:17.833526070 +0000
-+++ b/tb/ppe_stimulus_pkg.sv	2026-12-25 18:25:17.836319719 +0000
+--- a/tb/ppe_stimulus_pkg.sv	2026-12-26 04:24:01.916781680 +0000
++++ b/tb/ppe_stimulus_pkg.sv	2026-12-26 04:24:01.920249634 +0000
 @@ -53,6 +53,7 @@
    localparam int WAKE_LOOP = 10;
    localparam int WAKE_WORDS = WAKE_LOOP + 1;
@@ -42,16 +42,18 @@ diff -ruN a/tb/ppe_stimulus_pkg.sv b/tb/ppe_stimulus_pkg.sv
  
    function automatic bit [31:0] random32();
      return $urandom();
-@@ -466,6 +467,15 @@
+@@ -466,6 +467,17 @@
      return header;
    endfunction
  
-+  // one lookup a header, so that a held response keeps the header's slot
++  // One lookup a header, so that a held response keeps the header's slot. Its key is header bytes 0 and 1, so
++  // that the table sees which engine took each header.
 +  function automatic ppe_program dispatch_program();
 +    ppe_program instructions;
 +    instructions = new();
-+    instructions.write(0, encode(0, 0, 0, COND_NEVER, 0, OP_LOOKUP, 0, 4'd14, 0));
-+    instructions.write(1, encode(0, 0, 0, COND_NEVER, 0, OP_END, 0, 4'd14, {8'd0, CODE_DISPATCH}));
++    instructions.write(0, encode(0, 16'hFFFF, 0, COND_NEVER, 0, OP_KEY, 3'd0, SRC_FIELD, 0));
++    instructions.write(1, encode(0, 0, 0, COND_NEVER, 0, OP_LOOKUP, 0, 4'd14, 0));
++    instructions.write(2, encode(0, 0, 0, COND_NEVER, 0, OP_END, 0, 4'd14, {8'd0, CODE_DISPATCH}));
 +    return instructions;
 +  endfunction
 +
@@ -59,39 +61,19 @@ diff -ruN a/tb/ppe_stimulus_pkg.sv b/tb/ppe_stimulus_pkg.sv
      insn_t word;
      bit [15:0] mask;
 diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
---- a/tb/ppe_tb.sv	2026-12-25 18:25:17.833592855 +0000
-+++ b/tb/ppe_tb.sv	2026-12-25 18:25:17.836375033 +0000
-@@ -242,6 +242,54 @@
+--- a/tb/ppe_tb.sv	2026-12-26 04:24:01.916593668 +0000
++++ b/tb/ppe_tb.sv	2026-12-26 04:24:01.920361193 +0000
+@@ -242,6 +242,33 @@
    int word_tag;
    longint word_lead;
  
 +  // the dispatch cases hold each reset for the eight ring_clk edges that both resets need
 +  localparam int MINIMUM_RING_EDGES = 8;
 +
-+  // revision B: the header bus at every engine's pins and the dispatcher's choices
-+  logic [NUM_ENGINES-1:0] engine_hdr_valid;
-+  logic [NUM_ENGINES-1:0] engine_hdr_sel;
-+  logic [NUM_ENGINES-1:0] engine_hdr_last;
-+  logic [NUM_ENGINES-1:0] engine_hdr_prog;
-+  logic [NUM_ENGINES-1:0] engine_slot_free;
-+  assign engine_hdr_valid = {dut.u_engine_7.hdr_valid, dut.u_engine_6.hdr_valid, dut.u_engine_5.hdr_valid,
-+                           dut.u_engine_4.hdr_valid, dut.u_engine_3.hdr_valid, dut.u_engine_2.hdr_valid,
-+                           dut.u_engine_1.hdr_valid, dut.u_engine_0.hdr_valid};
-+  assign engine_hdr_sel = {dut.u_engine_7.hdr_sel, dut.u_engine_6.hdr_sel, dut.u_engine_5.hdr_sel,
-+                           dut.u_engine_4.hdr_sel, dut.u_engine_3.hdr_sel, dut.u_engine_2.hdr_sel,
-+                           dut.u_engine_1.hdr_sel, dut.u_engine_0.hdr_sel};
-+  assign engine_hdr_last = {dut.u_engine_7.hdr_last, dut.u_engine_6.hdr_last, dut.u_engine_5.hdr_last,
-+                           dut.u_engine_4.hdr_last, dut.u_engine_3.hdr_last, dut.u_engine_2.hdr_last,
-+                           dut.u_engine_1.hdr_last, dut.u_engine_0.hdr_last};
-+  assign engine_hdr_prog = {dut.u_engine_7.hdr_prog, dut.u_engine_6.hdr_prog, dut.u_engine_5.hdr_prog,
-+                           dut.u_engine_4.hdr_prog, dut.u_engine_3.hdr_prog, dut.u_engine_2.hdr_prog,
-+                           dut.u_engine_1.hdr_prog, dut.u_engine_0.hdr_prog};
-+  assign engine_slot_free = {dut.u_engine_7.slot_free, dut.u_engine_6.slot_free, dut.u_engine_5.slot_free,
-+                           dut.u_engine_4.slot_free, dut.u_engine_3.slot_free, dut.u_engine_2.slot_free,
-+                           dut.u_engine_1.slot_free, dut.u_engine_0.slot_free};
-+
++  // revision B: the dispatcher's choices, each seen in the tag of its header's lookup
 +  class dispatch_record;
 +    longint accepted;
++    int serial;
 +    int engine;
 +    bit [7:0] enable;
 +    int window;
@@ -100,9 +82,8 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +  endclass
 +
 +  dispatch_record dispatch_records[$];
-+  longint bus_first_cycles[$];
-+  int bus_first_engines[$];
-+  longint slot_free_cycles[NUM_ENGINES][$];
++  int lookup_engines[int];
++  int lookup_repeats;
 +  bit dispatch_watch;
 +  bit dispatch_case_headers;
 +  int limit_window;
@@ -116,15 +97,15 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // pass-through
    logic [559:0] pt_history[3];
    int pt_samples;
-@@ -394,6 +442,7 @@
+@@ -394,6 +421,7 @@
+   // packet clock domain of the testbench
    always @(posedge pkt_clk) begin
      pkt_cycle++;
-     sample_engine_pins();
 +    sample_dispatch();
+     sample_word_ready();
  
      // first hdr_ready after a packet reset
-     if (!pkt_rst_n) begin
-@@ -432,7 +481,10 @@
+@@ -433,7 +461,10 @@
          source_beat = 2;
        else begin
          source_beat = 0;
@@ -136,15 +117,24 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        end
      end
      if (source_beat == 0) begin
-@@ -513,6 +565,7 @@
+@@ -514,6 +545,7 @@
        assembling.number = header_number++;
        expected_queue.push_back(assembling);
        accept_cycles.push_back(pkt_cycle);
-+      record_dispatch();
++      record_dispatch(data);
        registers.header_count++;
        mirror_expect_first = 1'b0;
      end else begin
-@@ -1021,6 +1074,7 @@
+@@ -606,6 +638,8 @@
+     request_cycles.push_back(pkt_cycle);
+     request_tags.push_back(int'(tag));
+     request_ports.push_back(port);
++    if (dispatch_watch)
++      note_lookup(tag, key);
+     lookups_by_engine[engine]++;
+     outstanding_by_engine[engine]++;
+     if (engine == order_engine) begin
+@@ -1025,6 +1059,7 @@
      sink_held = 1'b0;
      table_clear();
      table_allowed_engines = '1;
@@ -152,7 +142,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    endfunction
  
    task automatic pkt_reset_assert();
-@@ -2096,7 +2150,9 @@
+@@ -2100,7 +2135,9 @@
    typedef enum int {
      WORK_NONE,
      WORK_ACCESS,
@@ -163,7 +153,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    } work_t;
  
    work_t work_kind;
-@@ -2106,6 +2162,10 @@
+@@ -2110,6 +2147,10 @@
    bit work_compare;
    int work_status;
    logic [31:0] work_read_data;
@@ -174,7 +164,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
  
    initial begin : worker
      work_kind = WORK_NONE;
-@@ -2114,6 +2174,8 @@
+@@ -2118,6 +2159,8 @@
        case (work_kind)
          WORK_ACCESS: ring_access(work_write, work_address, work_data, work_status, work_read_data, work_compare);
          WORK_COUNTERS: check_counters();
@@ -183,51 +173,31 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
          default: ;
        endcase
        work_kind = WORK_NONE;
-@@ -2511,6 +2573,487 @@
+@@ -2786,6 +2829,472 @@
      eco_work(WORK_COUNTERS);
    endtask
  
-+  // first beats at the engines' pins, slot_free pulses, and a digest of the header bus for the comparison of runs
++  // a digest of hdr_ready and the table requests, for the comparison of runs
 +  function automatic void sample_dispatch();
-+    bit [NUM_ENGINES-1:0] first;
 +    bit [63:0] folded;
-+    if (!pkt_rst_n || !dispatch_watch)
++    if (!pkt_rst_n || !trace_enable)
 +      return;
-+    first = engine_hdr_valid & engine_hdr_sel & ~engine_hdr_last & ~engine_hdr_prog;
-+    if ($countones(first) > 1)
-+      fail($sformatf("first beat at several engines' pins at once: %b", first));
-+    for (int e = 0; e < NUM_ENGINES; e++) begin
-+      if (first[e]) begin
-+        bus_first_cycles.push_back(pkt_cycle);
-+        bus_first_engines.push_back(e);
-+      end
-+      if (engine_slot_free[e])
-+        slot_free_cycles[e].push_back(pkt_cycle);
-+    end
-+    if (trace_enable) begin
-+      folded = '0;
-+      if (dut.u_engine_0.hdr_valid) begin
-+        for (int i = 0; i < 8; i++)
-+          folded ^= dut.u_engine_0.hdr_data[i*64 +: 64];
-+        if (!dut.u_engine_0.hdr_last)
-+          folded ^= {32'd0, dut.u_engine_0.hdr_side};
-+      end
-+      // the source drives a random hdr_last between headers and a random hdr_side with second beats, so neither
-+      // counts there
-+      trace_digest = mix64(trace_digest ^ folded ^ {40'd0, engine_hdr_prog[0] && engine_hdr_valid[0],
-+                                                  engine_hdr_last[0] && engine_hdr_valid[0], engine_hdr_valid[0],
-+                                                  engine_hdr_sel, hdr_ready, hdr_valid, hdr_last && hdr_valid, 8'd0} ^
-+                           64'(trace_cycles));
-+      trace_cycles++;
-+    end
++    folded = {59'd0, hdr_ready, hdr_valid, hdr_last && hdr_valid, res_tvalid, 1'b0};
++    for (int p = 0; p < 2; p++)
++      if (tbl_req_valid[p])
++        folded ^= mix64(tbl_req_key[p][63:0] ^ {tbl_req_key[p][127:64]} ^ 64'({p, tbl_req_tag[p]}));
++    trace_digest = mix64(trace_digest ^ folded ^ 64'(trace_cycles));
++    trace_cycles++;
 +  endfunction
 +
-+  function automatic void record_dispatch();
++  // header bytes 0 and 1 carry the header's serial number, which its program makes key word 0
++  function automatic void record_dispatch(logic [511:0] data);
 +    dispatch_record record;
 +    if (!dispatch_watch)
 +      return;
 +    record = new();
 +    record.accepted = pkt_cycle;
++    record.serial = int'({data[7:0], data[15:8]});
 +    record.engine = -1;
 +    record.enable = registers.engine_enable;
 +    record.window = limit_window;
@@ -236,17 +206,21 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    dispatch_records.push_back(record);
 +  endfunction
 +
-+  function automatic void clear_dispatch();
-+    dispatch_records.delete();
-+    bus_first_cycles.delete();
-+    bus_first_engines.delete();
-+    foreach (slot_free_cycles[e])
-+      slot_free_cycles[e].delete();
++  function automatic void note_lookup(logic [TAG_BITS-1:0] tag, logic [KEY_BITS-1:0] key);
++    if (lookup_engines.exists(int'(key[15:0])))
++      lookup_repeats++;
++    lookup_engines[int'(key[15:0])] = int'(tag[5:3]);
 +  endfunction
 +
-+  // The queued count of an engine takes every header sent to it from a + 2 on and every slot_free pulse from
-+  // u + 2 on. The engines over the limit drop out unless all of them are over it, and the round robin starts at the
-+  // engine after the last one chosen.
++  function automatic void clear_dispatch();
++    dispatch_records.delete();
++    lookup_engines.delete();
++    lookup_repeats = 0;
++  endfunction
++
++  // No slot is freed while the table holds every response, so the queued count of an engine takes every header
++  // sent to it from a + 2 on. The engines over the limit drop out unless all of them are over it, and the round
++  // robin starts at the engine after the last one chosen.
 +  function automatic int predict_engine(int k, int limit);
 +    int queued[NUM_ENGINES];
 +    bit [NUM_ENGINES-1:0] with_credit;
@@ -260,10 +234,6 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    for (int j = 0; j < k; j++)
 +      if (dispatch_records[j].engine >= 0 && dispatch_records[j].accepted + 2 <= accepted)
 +        queued[dispatch_records[j].engine]++;
-+    foreach (slot_free_cycles[e])
-+      foreach (slot_free_cycles[e][i])
-+        if (slot_free_cycles[e][i] + 2 <= accepted)
-+          queued[e]--;
 +    for (int e = 0; e < NUM_ENGINES; e++) begin
 +      with_credit[e] = dispatch_records[k].enable[e] && queued[e] < NUM_SLOTS;
 +      under[e] = with_credit[e] && !(limit != 0 && queued[e] > limit);
@@ -289,21 +259,26 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    bit same;
 +    dispatch_record record;
 +
-+    // the last first beat reaches the pins two cycles after it was accepted
-+    wait_pkt(4);
++    // every response released, and each header's engine read from the tag of its lookup
++    while (source_queue.size() > 0 || source_beat != 0)
++      @(negedge pkt_clk);
++    wait_pkt(10);
++    trace_enable = 1'b0;
++    release_table();
++    wait_drained();
 +    misses = 0;
 +    visible = 0;
-+    if (bus_first_cycles.size() != dispatch_records.size()) begin
-+      fail($sformatf("dispatch case %s: %0d headers accepted, %0d first beats on the engines' pins", name,
-+                     dispatch_records.size(), bus_first_cycles.size()));
-+      return;
++    if (lookup_repeats != 0) begin
++      fail($sformatf("dispatch case %s: %0d headers looked up more than once", name, lookup_repeats));
++      misses++;
 +    end
 +    foreach (dispatch_records[k]) begin
-+      dispatch_records[k].engine = bus_first_engines[k];
-+      if (bus_first_cycles[k] != dispatch_records[k].accepted + 2) begin
-+        fail($sformatf("dispatch case %s: header %0d accepted in %0d is on engine %0d's pins in %0d, not a + 2", name,
-+                       k, dispatch_records[k].accepted, bus_first_engines[k], bus_first_cycles[k]));
-+        misses++;
++      if (lookup_engines.exists(dispatch_records[k].serial))
++        dispatch_records[k].engine = lookup_engines[dispatch_records[k].serial];
++      else begin
++        fail($sformatf("dispatch case %s: header %0d accepted in %0d made no lookup", name, k,
++                       dispatch_records[k].accepted));
++        return;
 +      end
 +    end
 +    foreach (window_old[w])
@@ -399,7 +374,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +
 +  task automatic send_headers(int count);
 +    for (int i = 0; i < count; i++) begin
-+      queue_header(fixed_header(dispatch_serial, 16'h0D15), {16'hEC02, 16'(dispatch_serial)});
++      queue_header(fixed_header(dispatch_serial, 16'(dispatch_serial)), {16'hEC04, 16'(dispatch_serial)});
 +      dispatch_serial++;
 +    end
 +  endtask
@@ -478,7 +453,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +
 +    lookup_end = dispatch_program();
 +    wait_drained();
-+    load_program(lookup_end, 2, 8'hFF);
++    load_program(lookup_end, 3, 8'hFF);
 +    active_program = lookup_end;
 +    eco_enable(8'hFF);
 +    settle_allowed_engines();
@@ -511,7 +486,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +      dispatch_case_headers = 1'b1;
 +      send_headers(40);
 +      wait_sent();
-+      wait_pkt(10);
++      wait_pkt(60);
 +      trace_enable = 1'b0;
 +      expected.delete();
 +      round_robin(expected, 0, 40, NUM_ENGINES);
@@ -523,7 +498,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    end
 +    foreach (digests[i])
 +      if (digests[i] != digests[0])
-+        fail("dispatch case reset value: hdr_ready or the header bus differs between the limits 0, 32 and 63");
++        fail("dispatch case reset value: hdr_ready or the table requests differ between the limits 0, 32 and 63");
 +
 +    // one engine over the limit
 +    eco_start(1'b1);
@@ -671,7 +646,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // run selection
    initial begin : main
      int seed;
-@@ -2523,6 +3066,7 @@
+@@ -2798,6 +3307,7 @@
        void'($urandom(seed));
      void'($value$plusargs("max_errors=%d", max_errors));
      revision_b = !$test$plusargs("revision=a");
@@ -679,7 +654,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      case (test_name)
        "protocols", "ring_reset", "ring_busy": ring_node_id = 2'd1;
        "workload", "pkt_reset", "passthru": ring_node_id = 2'd2;
-@@ -2548,7 +3092,11 @@
+@@ -2823,7 +3333,11 @@
        "pkt_reset": test_pkt_reset();
        "ring_reset": test_ring_reset();
        "reset_min": test_reset_min();
