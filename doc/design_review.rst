@@ -204,7 +204,8 @@ are the Revision B tests of the verification plan.
        ECO readiness takes r + 1 as the requirement's issue-select cycle, and this reading awaits the customer's
        confirmation.
      - No other context ready, Two others ready (odd d, where the waking context loses in r + 1)
-     - open: tests pass in make bench-b at 7a7b985, customer's confirmation awaited
+     - open: tests pass in make bench-b on 30d8217, observed at the cluster's ports, customer's confirmation
+       awaited
    * - E2
      - Context 0 wakes in r + 1 while contexts 1 to 4 spin and context 4 was picked in r. Revision B picks context 0 in
        r + 1. Revision A picks contexts 1, 2, 3 and 4 in r + 1 to r + 4 and context 0 in r + 5. The specification says
@@ -216,8 +217,8 @@ are the Revision B tests of the verification plan.
        is given. The expectations of Two others ready were right and are restated for even and odd d.
      - Four others ready (d from 19 to 22, f3 = r + 1 against r + 5 for d = 20), Two others ready
      - passed: Four others ready (20 runs) and Two others ready (15 runs) pass on revision B in make bench-b on
-       7efacc7, and fail in the 5 runs each with d = 20 on revision A with revision B's expectations. signoff has
-       not run revision B's bench
+       30d8217, observed at the cluster's ports, and fail in the 5 runs each with d = 20 on revision A with revision
+       B's expectations. signoff run --only design,bench passes the bench of both revision B levels
    * - E3
      - Responses for contexts 1 and 2 are at the pins in r, one on each port, context 0 was picked last and no other
        context is ready. The rule makes "the context whose response arrives" a candidate, in the singular, so a
@@ -231,8 +232,9 @@ are the Revision B tests of the verification plan.
        context is picked.
      - Two responses, no other ready, and Two responses, one spinner, with each context's response on each port
      - passed: Two responses, no other ready and Two responses, one spinner (80 runs each, every ordered pair, d
-       of 30 and 31, both port assignments) pass on revision B in make bench-b on 7efacc7, and all 160 runs fail on
-       revision A with revision B's expectations. signoff has not run revision B's bench
+       of 30 and 31, both port assignments) pass on revision B in make bench-b on 30d8217, observed at the cluster's ports, and all
+       160 runs fail on revision A with revision B's expectations. signoff run --only design,bench passes the bench
+       of both revision B levels
    * - E4
      - Engine 6 took the previous header, so the pointer is 7, and every engine is a candidate. "The first candidate
        at or above the pointer" gives engine 7, but "the lowest candidate when there is none above it" gives engine 0,
@@ -245,8 +247,8 @@ are the Revision B tests of the verification plan.
        it wins, or the lowest-numbered candidate of all when none is. ECO readiness states that a limit of 0 disables
        the rule.
      - Reset value (header 8 goes to engine 7), Write in mid-traffic (engine 3 takes its turn at limit 0)
-     - open: Reset value and Write in mid-traffic pass in make bench-b at 7a7b985, but were written before the row's
-       expectation for a limit of 0 was added
+     - open: Reset value and Write in mid-traffic pass in make bench-b on 30d8217, but their expectations
+       for a limit of 0 have not been checked against this row
    * - E5
      - ENGINE_ENABLE is 0x0F and the limit 1. Header 9 goes to engine 0, which holds two queued headers, although the
        requirement says that the dispatcher skips an engine holding more queued headers than the limit. The
@@ -260,4 +262,4 @@ are the Revision B tests of the verification plan.
        result through the choice of engine, never the cycle of acceptance, and states that both await the customer's
        approval.
      - Every engine over the limit
-     - open: Every engine over the limit passes in make bench-b at 7a7b985, customer's approval awaited
+     - open: Every engine over the limit passes in make bench-b on 30d8217, customer's approval awaited

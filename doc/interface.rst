@@ -703,4 +703,5 @@ state.
 
 For revision B the reference model's register model keeps bits 5:0 of DISPATCH_LIMIT, reads them back and clears them on
 a packet reset. The testbench predicts each header's engine from the rule above, with the count of each engine taken
-from the headers sent to it and its slot_free pulses. The results and their order are predicted as before.
+from the headers sent to it, since the dispatch cases hold every table response back until they end. The results and
+their order are predicted as before.

@@ -138,15 +138,16 @@ Each script must be seen to fail once on a bad input before it is relied on, and
 Revision B tests
 ----------------
 
-These directed cases test the rules of the Interface and programming model chapter, section Revision B. They run on
-revision B, and a case that compares the two revisions runs the same stimulus on revision A as well. Every case
-below is written (eco/eco1_tests.patch and eco/eco2_tests.patch). The waking context cases run at the end of the
-arbitration run, and in a run of their own (``+test=eco_issue``) on revision A. Each run of a case prints one line,
-and each case a count (``wake cases four others ready: 20 of 20 as expected for revision B``). Together they take
-about 120 us of simulated time, so they extend the watchdog to 250 us from their start.
+These directed cases test the rules of the Interface and programming model chapter, section Revision B, and observe
+the design only at the cluster's ports. They run on revision B, and a case that compares the two revisions runs the
+same stimulus on revision A as well, with ``+revision=a`` to select revision A's expectations. Every case below is
+written (eco/eco1_tests.patch and eco/eco2_tests.patch). The waking context cases run at the end of the arbitration
+run and the dispatch cases at the end of the ordering run. On revision A they run alone (``+test=eco_issue`` and
+``+test=eco_dispatch``). Each run of a case prints one line, and each waking context case a count (``wake cases four
+others ready: 20 of 20 as expected for revision B``). The waking context cases extend the watchdog to 250 us from
+their start.
 
-The cases of the waking context enable engine 0 alone and watch its ports, with cycle numbers at those ports. Its
-program is:
+The cases of the waking context enable engine 0 alone. Its program is:
 
 .. list-table::
    :header-rows: 1
@@ -163,13 +164,23 @@ program is:
    * - 10
      - NOP, always taken to address 10
 
+Issue is seen at the ports only through lookups, so the cycles of the cases are read at the table ports and converted
+to cycles at the engine's pins with the latencies of the Interface and programming model chapter, section Table
+ports. A LOOKUP picked in cycle f pulses lkp_req in f + 3, and with engine 0 alone and credit on its port the table
+takes the request at the edge f + 6. The cycle in which a lookup was picked is therefore the edge at which the table
+takes its tag, less 6. A response that the table drives at the edge r - 2 is at the engine's lkp_rsp pins in cycle r.
+
 Five headers are sent to the idle engine, so that header c takes context c. A spinner (header bytes 0 and 1 equal to
-0x53 and 0x50) loops at address 10 and is ready in every cycle until its step limit. A holder gets no response to L1
-during the case. The context W under test gets its L1 response 100 cycles after the last header, once the spinners run.
-Its L2 request pulse, in cycle f2 + 3, gives the cycle f2 in which L2 was picked. The response to L2 is timed to be at
-engine 0's lkp_rsp*_ pins in cycle r = f2 + d, and the L3 request pulse, in cycle f3 + 3, gives the cycle f3 in which L3
-was picked. Each case runs for W from 0 to 4 and for d of 19, 20 and 21, which put the response one cycle earlier and
-one cycle later than d = 20 against a fixed select cycle. The case Four others ready also runs d = 22.
+0x53 and 0x50) loops at address 10 and is ready in every cycle until its step limit. The table holds every response
+until the case ends, so a holder gets no response to L1 during the case. The context W under test gets its L1
+response 100 cycles after the last header, once the spinners run. The table takes its L2 request at the edge f2 + 6,
+which gives the cycle f2 in which L2 was picked. The response to L2 is driven at the edge f2 + d - 2, so that it is at
+the pins in r = f2 + d, and the L3 request at the edge f3 + 6 gives the cycle f3 in which L3 was picked. Each case
+runs for W from 0 to 4 and for d of 19, 20 and 21, which put the response one cycle earlier and one cycle later than
+d = 20 against a fixed select cycle. The case Four others ready also runs d = 22. The spinners make no lookups, so
+their picks are not seen. The expected f3 is the one that the issue rule of section Issue of a waking context gives
+from f2 + 1 on, with the spinners ready in every cycle. The testbench holds its copy of the rule to the cycles below
+for Two others ready (W = 2), Four others ready and the cases of two responses.
 
 .. list-table::
    :header-rows: 1
@@ -197,10 +208,21 @@ one cycle later than d = 20 against a fixed select cycle. The case Four others r
        W + 3, W + 4, W + 1 and W + 2 are picked in r for d of 19, 20, 21 and 22. For d = 20, f3 = r + 1 in
        revision B and r + 5 in revision A. For d of 19, 21 and 22, f3 is r + 2, r + 4 and r + 3 in both revisions.
    * - Program word in the select cycle
-     - No other context ready. Word 10 is rewritten with its own value through the ring, and the response is timed
-       to be at the pins in the cycle in which that word is on engine 0's hdr_* pins, so that it writes the
-       instruction memory in r + 1.
-     - f3 = r + 2 in both revisions.
+     - No other context ready. Word 10 is rewritten with its own value through the ring, with the write to
+       IMEM_DATA3 that sends it made after the table has taken L2. The response is at the pins in r = h + k, where
+       h is the cycle in which hdr_ready falls for the word, for k from -1 to 2. The sweep over k is one run of the
+       case for each W.
+     - For each W, f3 is one cycle later than in the case No other context ready (r + 2 in revision B, r + 3 in
+       revision A) at exactly one k, which must be 0 or 1 and the same for every W. At every other k, f3 = r + 1 in
+       revision B and r + 2 in revision A.
+
+In the program word case the cycle in which the word writes the instruction memory is not seen at the ports, so the
+fall of hdr_ready is the reference. On three writes of the word before the cases, hdr_ready must fall the same number
+of packet cycles after the ring_clk edge at which the write to IMEM_DATA3 is on ring_in_*, and every run of the case
+checks that offset again. The response is timed from that ring edge, because hdr_ready falls too late to launch it. No
+pkt_clk edge meets a ring_clk edge at the bench's periods, which keeps the offset fixed. This case is weaker than a
+check at the engine's pins. It shows that the word takes exactly one select cycle, at a fixed distance from the fall
+of hdr_ready and the same for every context, but not in which cycle at the engine's pins the word writes the memory.
 
 The cases of two responses in one cycle use two waking contexts V and W, and run for every ordered pair of different
 contexts, for d of 30 and 31 and for both port assignments below, 80 runs a case. Before the first of these runs a
@@ -209,13 +231,13 @@ results leave. Its 33 lookups leave port 0's credit counter at 0, because with e
 request while it has credit, so the requests of the cases are carried by port 1. The table then holds back every port 0
 credit except the single pulse of each run, which that run's request on port 0 uses, so every run starts with port 0 at
 0. The testbench checks this at the start of each run. V gets its L1 response 100 cycles after the last header and W 15
-cycles later, so L2 of V is picked in f2V and L2 of W in a later cycle f2W, each read from its request pulse. One
-tbl0_credit pulse puts one L2 request on port 0 and the other on port 1. It is given once every L1 request of the case
-has been granted and before V's L1 response, or, in a second run, after V's L2 request has been granted and before W's
-L1 response (the runs named port 0 for V and port 0 for W). Both L2 responses are timed to be at engine 0's lkp_rsp*_
-pins in the same cycle r = f2W + d, each on the port that carried its request. The testbench checks that each L2 request
-reached the table on its intended port and that both responses are at the pins in r on that port. Let X be the one of V
-and W that comes first in the order after the context picked last before r + 1.
+cycles later, so L2 of V is picked in f2V and L2 of W in a later cycle f2W, each read from the edge at which the table
+takes the request. One tbl0_credit pulse puts one L2 request on port 0 and the other on port 1. It is given once every
+L1 request of the case has reached the table and before V's L1 response, or, in a second run, after the table has taken
+V's L2 request and before W's L1 response (the runs named port 0 for V and port 0 for W). The testbench checks that
+each L2 request reached the table on its intended port. The table drives both L2 responses at the same edge,
+f2W + d - 2, each on the port that carried its request, so that both are at the engine's pins in r = f2W + d. Let X
+be the one of V and W that comes first in the order after the context picked last before r + 1.
 
 .. list-table::
    :header-rows: 1
@@ -226,24 +248,33 @@ and W that comes first in the order after the context picked last before r + 1.
      - Expected
    * - Two responses, no other ready
      - Every context other than V and W is a holder.
-     - X is V, because W was picked last, in f2W. The first L3 request pulse names V and comes in r + 4 in revision B
-       (f3 = r + 1) and in r + 5 in revision A (f3 = r + 2), on either port assignment, and the next L3 request
-       names W.
+     - X is V, because W was picked last, in f2W. The first L3 request that the table takes names V and comes at the
+       edge f3 + 6, with f3 = r + 1 in revision B and r + 2 in revision A, on either port assignment. W's L3 request
+       must follow.
    * - Two responses, one spinner
      - The lowest-numbered context other than V and W spins, the others hold.
      - The spinner is picked in f2W + 1, f2W + 3 and so on, so it is the context picked last before r + 1 for both
-       values of d, and X is the one of V and W that comes first in the order after it. The first L3 request pulse
-       names X and comes in r + 4 in revision B and in r + 5 in revision A, on either port assignment, and the next
-       L3 request names the other.
+       values of d, and X is the one of V and W that comes first in the order after it. The first L3 request that the
+       table takes names X and comes at the edge f3 + 6, with f3 = r + 1 in revision B and r + 2 in revision A, on
+       either port assignment. The other's L3 request must follow.
 
 Every result of these cases equals the model's, in arrival order, in both revisions.
 
-The dispatch cases start after a packet reset, run the program LOOKUP, END in every engine and withhold every table
-response until the case ends, so that no slot is freed and the queued count of an engine is the number of headers sent
-to it. Headers are sent back to back. The engine chosen for a header whose first beat is accepted in cycle a is seen on
-that engine's hdr_sel in a + 2. A preload sends headers with only some engines enabled, and ENGINE_ENABLE is then set to
-0xFF before the case's headers. At the end every response is released, and every result must leave in arrival order with
-RESULT_COUNT equal to HEADER_COUNT.
+The dispatch cases start with a packet reset, after which the round robin's pointer is at engine 0 and no engine
+holds a header. Every engine runs the program KEY, LOOKUP, END. KEY takes header bytes 0 and 1 into the key, and these
+bytes carry a serial number that the testbench gives each header, so the tag of the lookup names the engine that took
+the header. The table holds every response until the case ends, so that no slot is freed and the queued count of an
+engine is the number of headers sent to it. Headers are sent back to back unless a case says otherwise. A preload
+sends headers with only some engines enabled, and ENGINE_ENABLE is then set to 0xFF before the case's headers.
+
+At the end of a case every response is released, and each header's engine is read from the tag of its lookup. A
+header without a lookup, or one looked up twice, fails the case. Each header must have gone to the engine that the rule
+of section Dispatch limit gives with the limit in force when it was accepted, counting for each engine the headers
+accepted for it two or more cycles earlier. Every result must leave in arrival order, and HEADER_COUNT, RESULT_COUNT and
+DROP_COUNT must read as the model's. On revision B, the cases Skip at one engine, Skip at several engines, Write in
+mid-traffic, After a packet reset and After a ring reset must each contain at least two headers whose engine the
+limit changes, or the case fails as too weak. The cycle in which a header's first beat reaches its engine (a + 2 for
+a header accepted in a) is not seen at the ports and is not checked.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +285,9 @@ RESULT_COUNT equal to HEADER_COUNT.
      - Expected
    * - Reset value
      - 40 headers with DISPATCH_LIMIT untouched. Repeated with it written to 32 and to 63 before the headers.
-     - Engines 0 to 7 in turn, five times. Until the responses are released, hdr_ready and the header bus match
-       revision A cycle for cycle.
+     - Engines 0 to 7 in turn, five times. A digest of hdr_ready, hdr_valid, hdr_last while hdr_valid is high,
+       res_tvalid and each table request (port, tag and key), taken in every cycle from the first header until 60
+       cycles after the last, is the same at the three values and on revision A.
    * - Skip at one engine
      - Preload 3 headers into engine 3 alone (pointer then at 4). DISPATCH_LIMIT = 2. 23 headers.
      - Engines 4, 5, 6, 7, 0, 1, 2 three times, with engine 3 skipped at headers 8 and 15 and engine 4 taken at
@@ -263,7 +295,7 @@ RESULT_COUNT equal to HEADER_COUNT.
    * - Skip at several engines
      - Preload 3 headers each into engines 2, 3 and 4 (pointer then at 5). DISPATCH_LIMIT = 2. 17 headers.
      - Engines 5, 6, 7, 0, 1 three times, skipping engines 2, 3 and 4 in one choice at headers 6 and 11, then
-       engines 2 and 3 once every engine holds 3.
+       engines 2 and 3 once every engine holds 3. Revision A: 5, 6, 7, 0 and so on.
    * - Every engine over the limit
      - ENGINE_ENABLE = 0x0F, DISPATCH_LIMIT = 1. 16 headers.
      - Engines 0, 1, 2, 3 four times. From header 9 every enabled engine is over the limit and the plain round robin
@@ -272,31 +304,69 @@ RESULT_COUNT equal to HEADER_COUNT.
      - Write 0xFFFFFFC5, read back. The same on revision A.
      - Revision B: status 0, reads 0x00000005. Revision A: status 0, reads 0.
    * - Write in mid-traffic
-     - The skip-at-one setup with DISPATCH_LIMIT at 0, written to 2 while headers flow, then back to 0.
-     - Each write answers status 0. There is one cycle w between the request's arrival on ring_in_* and its reply on
-       ring_out_* such that headers accepted up to w follow the old value and those after w the new one. While the
-       limit is 0 the engines follow the plain round robin of revision A, so engine 3 takes the header after engine
-       2's although it holds 3 or more. No header is re-routed or refused.
+     - Preload 3 headers into engine 3 alone, then 20 headers with 20 idle cycles between them and DISPATCH_LIMIT
+       at 0. It is written to 2 once the first header has been accepted and back to 0 once the ninth has.
+     - Each write answers status 0, and hdr_ready never holds a header back. A header accepted while a write is
+       under way on the ring can follow either value, but once one has followed the new value every later one must.
+       The other headers follow the value in force. While the limit is 0, engine 3 keeps its turn in the round
+       robin although it holds 3 or more headers.
    * - After a packet reset
-     - DISPATCH_LIMIT = 2, a packet reset of minimum length in mid-traffic, then a read. A second such reset, a write
-       of 2 in the first ring cycle after pkt_rst_n rises, repeated while it answers the error status, then the
-       preload and headers of the skip-at-one case.
-     - The read gives 0. The write answers status 1 or 0, and a repeat after status 1 answers 0. The field then
-       reads 2, and the headers go to the engines that the skip-at-one case expects.
+     - DISPATCH_LIMIT = 2, a packet reset of minimum length while headers flow, then a read, repeated while it
+       answers the error status. The limit is written to 2 again, and a second such reset is followed by a write of
+       2 in the first ring cycle after pkt_rst_n rises, repeated if it answers the error status. Then the preload and
+       headers of the skip-at-one case.
+     - The read gives 0 with status 0. The write answers status 1 or 0, and a repeat after status 1 answers 0. The
+       field then reads 2 (0 on revision A), and the headers go to the engines that the skip-at-one case expects.
    * - After a ring reset
-     - DISPATCH_LIMIT = 2, a ring reset of minimum length in mid-traffic, a write of 3 in the first ring cycle after
-       ring_rst_n rises and another from the fifth ring_clk edge on.
+     - DISPATCH_LIMIT = 2. Preload 3 headers into engine 3 and then 1 into engine 0 (pointer then at 1), then 20
+       headers with 30 idle cycles between them. After the first is accepted, a ring reset of minimum length, a
+       write of 3 in the first ring cycle after ring_rst_n rises and another from the fifth ring_clk edge on.
      - Dispatch continues under limit 2 through the reset. The first write is lost with no reply and no effect. The
-       second answers status 0, the field reads 3 and later headers follow it.
+       second answers status 0, the field reads 3 (0 on revision A) and later headers follow it.
 
 Results
 ~~~~~~~
 
-``make bench-b`` on 7efacc7 with the present test patches ends with ``bench-b: 0 of 16 checks failed``. Every case
-passes on revision B, and on revision A with its own expectations. The arbitration run checks 1,285 results in 148 us of
-simulated time and takes 11 s on one thread. On the revision A bench of that build with revision B's expectations
-(``+max_errors=1000`` and no ``+revision=a``), ``+test=eco_dispatch`` ends with 19 errors, and 200 of the 230 runs of
-``+test=eco_issue`` fail as they must:
+``make bench-b``, run on 2026-12-26 with the present test patches, ends with ``bench-b: 0 of 16 checks failed`` after
+16 minutes. The 16 checks are the twelve runs on revision B, eco_issue, eco_dispatch and workload on revision A with
+its own expectations, and the comparison of the reset-value digests of the two revisions. All twelve runs pass on
+revision B, with 15, 15, 15, 20, 5, 80 and 80 runs as expected in the seven waking context cases, and the three runs
+pass on revision A. The reset-value digest is 84c2d36e14a2cc8b over 141 cycles at the reset value, at 32 and at 63,
+on both revisions.
+
+In the program word case hdr_ready falls 5 packet cycles after the ring edge that carries the write. For k from -1 to
+2, revision B gives f3 - r of 1, 1, 2 and 1, and revision A 2, 3, 2 and 2, so in both revisions the select cycle that
+the word takes is h + 2.
+
+The workload run prints three figures, of which the two latencies count from the acceptance of a header's first beat
+to its result, over headers 100 to 1899:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - header_interval_cycles
+     - 2.43
+     - 2.49
+   * - result_latency_cycles
+     - 583.14
+     - 599.92
+   * - result_latency_max_cycles
+     - 757
+     - 762
+
+With the waking context cases the arbitration run takes 158 us of simulated time, of which the sweep of the program
+word case adds 10 us. It takes 12 s alone and 30 to 34 s under sign-off on a loaded machine, so the runs together take
+longer than the 40 s meant for them.
+
+On the revision A bench of that build with revision B's expectations (``+max_errors=1000`` and no ``+revision=a``),
+``+test=eco_issue`` ends with ``BENCH FAIL`` after 205 errors, one for each run that fails, and ``+test=eco_dispatch``
+after 19 errors. The dispatch cases Register, Skip at one engine, Skip at several engines, Write in mid-traffic, After
+a packet reset and After a ring reset miss, and Reset value and Every engine over the limit pass, as they must. The
+waking context cases fail as follows:
 
 .. list-table::
    :header-rows: 1
@@ -318,14 +388,17 @@ simulated time and takes 11 s on one thread. On the revision A bench of that bui
      - 20
      - 5 (d = 20)
    * - Program word in the select cycle
+     - 5 (of 4 response times each)
      - 5
-     - 0 (same expectation)
    * - Two responses, no other ready
      - 80
      - 80
    * - Two responses, one spinner
      - 80
      - 80
+
+``signoff run signoff/ppe_cluster_b.toml --only design,bench`` passes with these patches (design 14 of 14, bench 16 of
+16), and the design and bench checks of ppe_engine_b pass as well.
 
 Status
 ------
