@@ -233,6 +233,15 @@ foreach line $patch {
     dict set created_cells [$inst getName] $inst
     dict set by_name [routed_name $name] $inst
     lappend registers_added $inst
+
+    # The copied cells can read a new register ahead of its own line. Its outputs get their nets now, since a net
+    # made for an unconnected output would be left behind without a driver.
+    foreach connection [lindex $line 3] {
+      set iterm [$inst findITerm [lindex $connection 0]]
+      if {$iterm ne "NULL" && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        connect_pin $inst [lindex $connection 0] [source_net [lrange $connection 1 end]]
+      }
+    }
   }
 }
 foreach line $patch {
@@ -419,6 +428,11 @@ foreach inst $registers_added {
   }
   connect_pin $inst CLK [[$leaf findITerm CLK] getNet]
   set root [clock_root [$leaf findITerm CLK]]
+
+  # A register left at the mean of its data pins hung 150 ps late on a long leaf wire (450 ps of clock slew), which
+  # cost the dispatcher's choice that much setup and its inputs 200 ps of hold. It goes beside the leaf's register,
+  # and its scan neighbour is looked for from there, so that its output drives no scan wire back to where it was.
+  $inst setLocation {*}[$leaf getLocation]
   foreach other [$block getInsts] {
     if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} continue
     if {[lsearch -exact $registers_added $other] >= 0} continue
@@ -453,38 +467,104 @@ foreach inst $registers_added {
   connect_pin $inst SI [$next getNet]
   connect_pin [$next getInst] SI [output_net $inst QN]
   incr chained
-
-  # A register left at the mean of its data pins hung 150 ps late on a long leaf wire (450 ps of clock slew), which
-  # cost the dispatcher's choice that much setup and its inputs 200 ps of hold. It goes beside the leaf's register.
-  $inst setLocation {*}[$leaf getLocation]
 }
 
-# the logic follows its registers
+# The logic follows its registers. The gate that drives a new register's data input goes beside the register, since
+# at the mean of its pins it drove a long wire into the register's input on its own weak output.
 if {[llength $registers_added]} {
+  set pinned $registers_added
+  foreach inst $registers_added {
+    set net [[$inst findITerm D] getNet]
+    set driver [expr {$net eq "NULL" ? {} : [net_driver $net]}]
+    if {$driver ne {} && [dict exists $created_cells [[$driver getInst] getName]]} {
+      [$driver getInst] setLocation {*}[$inst getLocation]
+      lappend pinned [$driver getInst]
+    }
+  }
   for {set pass 0} {$pass < 4} {incr pass} {
     dict for {name inst} $created_cells {
-      if {[lsearch -exact $registers_added $inst] < 0} {
+      if {[lsearch -exact $pinned $inst] < 0} {
         place_at_pins $inst
       }
     }
   }
 }
 
+# A level may move the new loads of a revision A net behind a buffer beside its driver when one of them lies more
+# than eco_split_distance um away. The ring's registers, which the sizing leaves alone, drove the new write decode
+# across the level with over 450 ps of slew.
+if {[info exists eco_split_distance]} {
+  set reach [expr {$eco_split_distance * $units}]
+  set split_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_[primary_tag]]
+  set split_nets {}
+  dict for {name inst} $created_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+      set driver [net_driver $net]
+      if {$driver eq {} || [dict exists $created_cells [[$driver getInst] getName]]} continue
+      if {[distance [$driver getInst] $inst] > $reach} {
+        dict set split_nets [$net getName] $net
+      }
+    }
+  }
+  set split 0
+  dict for {name net} $split_nets {
+    set driver [[net_driver $net] getInst]
+    set buffer [odb::dbInst_create $block $split_master eco_split_$split]
+    dict set created_cells [$buffer getName] $buffer
+    set output [new_net eco_split_net_$split]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $created_cells [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    touch $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+
 # The copied cells come with synthesis' drive strengths, too weak for the wires across the engine that they now
 # drive. They are sized on placement estimates for the level's reserve, while every other cell and net is held.
 set reserve_margin [expr {[info exists eco_reserve_ps] ? $eco_reserve_ps : 0}]
-set held_objects {}
-foreach inst [$block getInsts] {
-  if {![dict exists $created_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    lappend held_objects $inst
-  }
-}
 set new_nets {}
 dict for {name inst} $created_cells {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
       dict set new_nets [[$iterm getNet] getName] 1
     }
+  }
+}
+
+# A level may let the sizing resize revision A's gates that now drive new logic too, hold buffers excepted. Such a
+# gate is legalized with the new cells when its size changes, so it counts as moved.
+set free_drivers {}
+if {[info exists eco_resize_drivers] && $eco_resize_drivers} {
+  dict for {name inst} $created_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+      set driver [net_driver $net]
+      if {$driver eq {}} continue
+      set master [[$driver getInst] getMaster]
+      if {[dict exists $created_cells [[$driver getInst] getName]] || [$master isSequential] || [$master isBlock]
+          || [regexp {^(ICG|TIE|HB)} [$master getName]]} continue
+      dict set free_drivers [[$driver getInst] getName] [$master getName]
+    }
+  }
+}
+set held_objects {}
+set names_before {}
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+  if {![dict exists $created_cells [$inst getName]] && ![dict exists $free_drivers [$inst getName]]
+      && ![$inst isDoNotTouch]} {
+    lappend held_objects $inst
   }
 }
 foreach net [$block getNets] {
@@ -502,8 +582,52 @@ set masters_before {}
 dict for {name inst} $created_cells {
   dict set masters_before $name [[$inst getMaster] getName]
 }
-# A level may let the sizing buffer the new nets too, which adds cells to the ECO's count.
+
+# A level may give each new register the scan flop drive that times best at its output. The sizing leaves flops
+# alone (dont_use), and synthesis chose the drive for loads beside the register rather than across the level.
+if {[info exists eco_register_drives]} {
+  foreach inst $registers_added {
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> tag
+    set best {}
+    foreach drive $eco_register_drives {
+      $inst swapMaster [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$tag]
+      set slack [get_property $output slack_max]
+      if {$best eq {} || $slack > [lindex $best 1]} {
+        set best [list [$inst getMaster] $slack]
+      }
+    }
+    $inst swapMaster [lindex $best 0]
+  }
+  # the estimate does not follow a swap made in the database, and the sizing stops on it (EST-0104)
+  estimate_parasitics -placement
+  append sizing_text [reserve_report "placed, new register drives chosen"]
+}
+# A level may let the sizing buffer the new nets too, which adds cells to the ECO's count. Long new wires get
+# repeaters for slew and load first. That repair stops on a net with a held load (RSZ-3006), so it is given only the
+# nets whose loads are all new.
 if {[info exists eco_sizing_buffers] && $eco_sizing_buffers} {
+  set shared_nets {}
+  foreach name [dict keys $new_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    set shared [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $created_cells [[$iterm getInst] getName]]} {
+        set shared 1
+      }
+    }
+    if {$shared} {
+      lappend shared_nets $net
+    }
+  }
+  foreach net $shared_nets {
+    $net setDoNotTouch 1
+  }
+  repair_design
+  foreach net $shared_nets {
+    $net setDoNotTouch 0
+  }
   repair_timing -setup -setup_margin $reserve_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 } else {
   repair_timing -setup -setup_margin $reserve_margin -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
@@ -517,14 +641,32 @@ dict for {name inst} $created_cells {
     incr resized
   }
 }
-append sizing_text [reserve_report "placed, after sizing $resized new cells"]
+set resized_drivers {}
+dict for {name master} $free_drivers {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    dict set resized_drivers $name $inst
+  }
+}
+
+# the sizing's buffers are new cells as well
+foreach inst [$block getInsts] {
+  if {![dict exists $names_before [$inst getName]]} {
+    dict set created_cells [$inst getName] $inst
+  }
+}
+set label "placed, after sizing $resized new cells"
+if {[dict size $free_drivers]} {
+  append label " and [dict size $resized_drivers] of revision A"
+}
+append sizing_text [reserve_report $label]
 append sizing_text [corner_report "placed, after sizing"]
 write_report eco_sizing.txt $sizing_text
 
-# only the new cells move while the rest are held where they stand
+# only the new and resized cells move while the rest are held where they stand
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $created_cells [$inst getName]]} continue
+  if {[dict exists $created_cells [$inst getName]] || [dict exists $resized_drivers [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -614,6 +756,12 @@ append text [format "  neighbours rerouted         %d\n" [llength [dict get $cha
 append text [format "  router violations           %d\n" $violations]
 append text [format "  shorts with fixed nets      %d\n" [llength $shorts]]
 append text [format "  new cells resized           %d\n" $resized]
+if {[dict size $free_drivers]} {
+  append text [format "  revision A cells resized    %d\n" [dict size $resized_drivers]]
+}
+if {[info exists eco_split_distance]} {
+  append text [format "  nets split for new loads    %d\n" $split]
+}
 foreach short $shorts {
   append text "  short $short\n"
 }
