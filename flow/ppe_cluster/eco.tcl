@@ -191,19 +191,22 @@ if {$setup_short || $hold_short || $over_limit} {
   repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
   write_report eco_timing_cells.txt [corner_report "ECO repair, new nets without wires"]
 
-  # only the new and resized cells move
+  # only the new and resized cells move, and a resized cell may move to fit
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  # Resized cells held in place overlapped their neighbours, and check_placement found it only after a 2 h 20 min
+  # route. The placement is checked here, before the route.
+  check_placement -verbose
 
   set nets {}
   foreach inst [$block getInsts] {
@@ -237,6 +240,8 @@ if {$setup_short || $hold_short || $over_limit} {
   set violations [drt::detailed_route_num_drvs]
 }
 
+# the routed result is kept whatever the checks below find
+save_stage eco_routed
 fill_rows
 global_connect
 check_placement -verbose
