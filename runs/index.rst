@@ -333,6 +333,24 @@ the stage reaches them.
      - 0
      - not run; 101 slew misses on the global routes (737 before the repair)
      - 6,414.7, 43,914 cells
+   * - Top routed from the global route of ff60f94 (:doc:`2026-12-26-port-wires`)
+     - ppe_cluster
+     - detailed route at cb3c8e9 with 0 violations in 2 h 35 min; ECO at b8f2129 routed to 0 violations in 2 h 20 min, then stopped on 5 overlaps without saving
+     - -56.5 extracted, before the ECO; -34.8 after threshold swaps; -14.4 after the ECO's repair, before its route
+     - -601.4 before the ECO
+     - -9.6 at FF (33 endpoints) before the ECO; +10.0 after its repair, before its route
+     - 0
+     - 0 router violations; 472 slew and 3 capacitance misses found by the ECO after 110 port buffers
+     - 6,414.7, 43,914 cells before the ECO; 722 added by it
+   * - Top revision B ECO to its sizing, on the final database of 2026-12-25 14:32 (:doc:`2026-12-26-port-wires`)
+     - ppe_cluster_b
+     - placed and sized, not routed (71f200d)
+     - dispatcher choice +58.4 (-946.6 before sizing with the script before 570ea25); ring to packet +59.0
+     - not recorded
+     - as the start (-24.2 at FF on the estimate)
+     - not run
+     - not run
+     - 275 cells added, 1 moved
    * - Revision B engine ECO, runs 6 and 7, and full sign-off (:doc:`2026-12-25-revision-b`)
      - ppe_engine_b
      - routed and signed off at e0c7413 (run 7): SIGNOFF FAIL on design and record, 28 checks passed

@@ -19,17 +19,16 @@ configuration: stale rows of signoff/pending and the port budgets, which had not
 The top is not signed off. Its first full sign-off run, on the build of 42d31ed, failed on slack, electrical limits,
 clock slew and port skew, one unbounded crossing, VSS drop (6.59%), routing rules, DRC and LVS
 (runs/2026-12-25-cluster-route-repair.rst). Each class was traced to its cause and fixed in the flow
-(runs/2026-12-25-cluster-rebuild.rst), and the top was rebuilt by make from synthesis. With the clock tree of
-4f20425, which moves late port clock gates up the tree, its global route has no overflow, setup -1.4 ps at SS on one
-endpoint and hold +16.7 ps at FF on the global routes, and the detailed route (a stage of its own since 7efacc7) ends
-with no violation after 2 h 44 min on 12 threads. Extracted, that routed top reads setup -113.6 ps at SS, hold -7.2
-ps at FF and 1,129 pins over the slew limit, because the global route stage had repaired slew on placement estimates
-only (runs/2026-12-26-cluster-routed.rst). The ECO stage's threshold swaps and cell repair (552652d) took it to -12.9 ps of
-setup and +10.1 ps of hold before their nets were routed, but routing some 950 new cells costs as much as the whole
-route, and that run was stopped. The global route stage now repairs slew on the global routes (ff60f94), which
-leaves 101 of 737 slew misses there with setup -1.3 ps at SS and hold +16.7 ps at FF, and the top is to be routed
-again from that stage. No routed top of the rebuild has a GDS or a sign-off run yet, and signoff/pending
-lists each miss with its figure.
+(runs/2026-12-25-cluster-rebuild.rst), and the top was rebuilt by make from synthesis. The global route of ff60f94
+repairs slew on the global routes, and the detailed route from it (stamps of cb3c8e9) ends with no violation after
+2 h 35 min on 12 threads. Extracted, that routed top reads setup -56.5 ps at SS and hold -9.6 ps at FF, against
+-113.6 ps and -7.2 ps from the earlier global route (runs/2026-12-26-cluster-routed.rst). Most of its remaining slew
+misses are output ports whose last wire crosses an engine, where the resizer found no site for a repeater. The ECO
+stage now puts a buffer at the first free row inward from such a pin (b8f2129), and its repair took the top to
+-14.4 ps of setup on one endpoint and +10.0 ps of hold with 722 new cells, but their route took 2 h 20 min, as long
+as the top's own, and the stage then stopped on five overlapping resized cells without saving its result (fixed in
+8964608, runs/2026-12-26-port-wires.rst). No routed top of the rebuild has a final database made by make yet, and
+signoff/pending lists each miss with its figure.
 
 Revision B is specified (doc/interface.rst, section Revision B) and reviewed (doc/design_review.rst, rows E1 to E5).
 Its RTL changes and tests are patches in eco/, and its bench passes every old and new test (230 issue cases and the
