@@ -151,6 +151,18 @@ database was taken through the ECO's threshold swaps alone, the final stage and 
 outside make, and signed off there with a copy of the configuration that points at it. This database is not the
 design, since it keeps the routed slew, setup and hold misses, and no figure below stands for the top's sign-off.
 
+Of ``signoff run ... --only clocks,constrained,crossings -j 8`` on it, only the crossings check finished before the
+working session ended. It passed 7 of 8 items and failed one::
+
+  FAIL  crossings    7 of 8 items passed, 478 s
+        fail other/u_ring_node.ring_out_data[57]: u_ring_node.ring_out_data[57], scan_out: matches no crossing
+        that an earlier entry has not taken
+
+The configuration's entry for the end of the ring clock's chain names the flop that ended it in the build of
+42d31ed. In the rebuild no crossing from that flop to scan_out is found, so the entry has to name the chain's present
+last flop, found from the database. The unbounded scan_in[8] crossing of 42d31ed does not appear. The clocks,
+constrained, IR drop, DRC and LVS checks were not run on this database.
+
 ECO 2 placement
 ---------------
 
