@@ -235,3 +235,15 @@ settings, which are no longer needed, the patch grows to 45 inputs and 323 cells
   python3 scripts/eco_diff.py --before eco_before.json --after eco_after.json --top ppe_cluster \
     --liberty (the SS Liberty files of LVT, RVT and SLVT) --macros ppe_engine --nets eco_nets.txt \
     --ignore 'scan_out*' --force --out eco_patch.txt
+
+Sign-off with the port-only cases
+---------------------------------
+
+With the revision B cases observing the cluster's ports (30d8217), ``signoff run signoff/ppe_engine_b.toml -j 2
+--record`` on run 7's database passed 29 checks: lock, size, structure, design, frozen, lvs, grid, crossings, equiv,
+electrical, parasitics, corners, slack, rtl, placement, exceptions, clocks, constrained, sdc, macros, power, routing,
+bench, ir, coverage, gatesim, mutants, drc and goals. It failed only record, on the pending row ppe_engine_b:record,
+which the run itself made stale. The row was removed and its figures are in runs/signoff.csv (43367fd). A repeat
+without --record passed the 25 checks it reached and was stopped at the end of the working session before drc,
+gatesim, mutants, goals and record, so SIGNOFF PASS is not yet shown. Both runs' lines are in
+runs/excerpts/ppe_engine_b_signoff_record.txt.

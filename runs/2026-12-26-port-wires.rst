@@ -40,7 +40,8 @@ only):
 
 The first pass took 39 min 41 s and the second 53 min 51 s on 12 threads, with a peak of 24.5 GB. The first-pass
 violations did not fall with the slew repair, since the 730 buffers it adds sit in the same spine. The route stage
-moved one marker's M7 column (rsp_valid[7], as before) and left none.
+moved one marker's M7 column (rsp_valid[7], as before) and left none. The layout picture of this route stage is
+runs/ppe_cluster_route.png.
 
 Routed and extracted, before the ECO, the top reads setup -56.5 ps at SS on 41 endpoints and hold -9.6 ps at FF on
 33, against -113.6 ps and -7.2 ps on the previous build. The ECO's threshold swaps (45 cells) take setup to -34.8 ps
@@ -136,6 +137,7 @@ The stage then stopped at its final placement check with five overlaps, for exam
    port_buffer_107149812 (BUFx3_ASAP7_75t_R) overlaps port_buffer_106549806 (BUFx2_ASAP7_75t_R)
   [ERROR DPL-0033] detailed placement checks failed.
 
+The stage's repair figures, router passes and these lines are in runs/excerpts/ppe_cluster_eco_port_wires.txt.
 repair_design had resized these cells, and the stage held every cell that existed before the repair in place while
 it legalized the new ones, so a grown cell kept its place over its neighbour. The routed result was not saved, and
 an ECO of this size cannot be run again inside this working session. Since 8964608 a resized cell is legalized with

@@ -333,6 +333,15 @@ the stage reaches them.
      - 0
      - not run; 101 slew misses on the global routes (737 before the repair)
      - 6,414.7, 43,914 cells
+   * - Revision B engine sign-off with the port-only cases (:doc:`2026-12-25-revision-b`)
+     - ppe_engine_b
+     - run 7's database; --record run: 29 checks passed, record failed on a stale pending row; repeat stopped after 25 passed
+     - +10.1 (sign-off, SS)
+     - 0.0
+     - +3.6 at FF
+     - not applicable
+     - DRC and LVS pass
+     - 4,668.6 cell area, 140 cells added
    * - Top routed from the global route of ff60f94 (:doc:`2026-12-26-port-wires`)
      - ppe_cluster
      - detailed route at cb3c8e9 with 0 violations in 2 h 35 min; ECO at b8f2129 routed to 0 violations in 2 h 20 min, then stopped on 5 overlaps without saving

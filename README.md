@@ -36,7 +36,9 @@ bench-b passes every old and new case on revision B while the new cases fail on 
 The engine's ECO (make eco-engine-b, scripts at e0c7413, its seventh run) adds 140 cells to revision A's routed engine
 and routes them with no violation. Its sign-off run with --record (2026-12-26) passed 29 checks, among them layout,
 timing (setup +10.1 ps at SS, hold +3.6 ps at FF), equivalence, the frozen layout, gate-level simulation and
-mutants, and failed only on a signoff/pending row that the run had made stale. Its issue select meets the period with
+mutants, and failed only on a signoff/pending row that the run had made stale. A clean repeat passed the 25 checks it
+reached before it was stopped at the end of the session, so SIGNOFF PASS is not yet shown
+(runs/excerpts/ppe_engine_b_signoff_record.txt). Its issue select meets the period with
 115.0 ps left at SS, so ECO 1 took 124.3 ps of the 239.3 ps that revision A kept for it. The top's ECO is tried to its
 sizing on an older routed top (71f200d): the dispatcher's choice keeps +58.4 ps and the ring-to-packet paths +59.0 ps
 on placement estimates with 276 of the 300 cells. It has not been routed, since revision A's top has no final
@@ -77,7 +79,7 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top VSS 6.59% (at clkbuf_u_engine_3, the spine's outer rails), VDD within, at 42d31ed; the rails' straps are fixed at ff09159 and not yet measured | sign-off runs of both levels; runs/2026-12-25-cluster-rebuild.rst |
 | Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top: setup -1.5 ps at one output port, hold -16.4 ps at FF (38 endpoints) and -61.1 ps in shift at the ring crossing at 42d31ed; routed from ff60f94's global route, func only, the ECO stage's extraction: setup -56.5 ps, hold -9.6 ps at FF | sign-off runs of both levels; runs/2026-12-26-port-wires.rst |
 | Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing fails in all eight sessions on the final databases of 42d31ed (hold -30.3 ps into the engines at FF, flat), from engine views without wires; with wired views the views read 9.5 ps better than flat | scripts/ and Makefile targets; doc/verification.rst; runs/excerpts/ppe_cluster_flat_timing.txt |
-| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); revision B engine (e0c7413, run 7): SIGNOFF FAIL with 29 checks passed, only on a pending row that its own --record run made stale (2026-12-26); top: first full run (42d31ed) fails on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs, and passes the other 20 checks; on the patched stream of bdd6a0f LVS passes, routing has 1 M6 spacing and DRC did not complete | full sign-off runs of both levels on 2026-12-25; signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); revision B engine (e0c7413, run 7): SIGNOFF FAIL with 29 checks passed, only on a pending row that its own --record run made stale, and a repeat stopped after 25 passed (2026-12-26); top: first full run (42d31ed) fails on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs, and passes the other 20 checks; on the patched stream of bdd6a0f LVS passes, routing has 1 M6 spacing and DRC did not complete | full sign-off runs of both levels on 2026-12-25; signoff/pending |
 
 The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
 specification's estimates of 26,000 and 18,000. Sign-off allows 1.5 times that figure after synthesis, so its size
