@@ -13,9 +13,9 @@ module ppe_tb;
   localparam real TIME_LIMIT_NS = 120_000.0;
   localparam bit [15:0] SLOW_MARK = 16'hC0DE;
   localparam int PKT_RESET_PKT_EDGES = 16;
-  localparam int PKT_RESET_RING_EDGES = 4;
+  localparam int PKT_RESET_RING_EDGES = 8;
   localparam int RING_RESET_PKT_EDGES = 8;
-  localparam int RING_RESET_RING_EDGES = 4;
+  localparam int RING_RESET_RING_EDGES = 8;
   localparam int PREFIX_WORDS = 43;
   localparam int ISA_WORDS = 28;
   localparam int FAIR_WAIT = 250;
@@ -1419,6 +1419,8 @@ module ppe_tb;
     if (!(status inside {STATUS_DONE, STATUS_ERROR}))
       fail($sformatf("ring write met by a packet reset ended with status %0d", status));
     ring_error_allowed = 1'b0;
+    // the ring side sees the release through its own synchronizer, and may answer with the error status until then
+    wait_ring(8);
     ring_read(REG_IMEM_MASK, value);
 
     // full traffic afterwards, with credits returned late
