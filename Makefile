@@ -96,7 +96,7 @@ $(BUILD)/cts.stamp: $(CTS_SCRIPT) $(CTS_PARTS) flow/lib/tree.tcl flow/$(BLOCK)/c
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) -log $(BUILD)/logs/cts.log $(CTS_SCRIPT)
 
-$(BUILD)/global_route.stamp: $(GLOBAL_ROUTE_SCRIPT) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(AFTER_PLACE) $(BUILD)/cts.odb FORCE
+$(BUILD)/global_route.stamp: $(GLOBAL_ROUTE_SCRIPT) $(GLOBAL_ROUTE_PARTS) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(AFTER_PLACE) $(BUILD)/cts.odb FORCE
 	$(stamp)
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/global_route.log $(GLOBAL_ROUTE_SCRIPT)

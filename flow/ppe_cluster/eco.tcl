@@ -2,6 +2,7 @@ source flow/lib/stage.tcl
 source flow/lib/corners.tcl
 source flow/ppe_cluster/clock.tcl
 source flow/ppe_cluster/route.tcl
+source flow/ppe_cluster/port_wires.tcl
 load_corners route
 set_kit_rc
 dont_use_cells
@@ -30,102 +31,6 @@ proc wire_counts {} {
     }
   }
   return [list $nets $patches]
-}
-
-# The north and south pins sit over the engines, so an output port's last wire crosses an engine on M7 with no row
-# below it. The resizer's Steiner estimate of such a net can bend over the engine, where it finds no site for a
-# repeater and leaves the net as it was (94 of the 101 slew misses on the global routes of ff60f94 were output ports).
-# A buffer at the first free row inward from the pin takes the crossing, and the net to it lies in the spine.
-proc free_point_inward {bterm macros} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set step [[$block getTech] getDbUnitsPerMicron]
-  if {$y <= [$die yMin] + $step} {
-    set direction {0 1}
-  } elseif {$y >= [$die yMax] - $step} {
-    set direction {0 -1}
-  } elseif {$x <= [$die xMin] + $step} {
-    set direction {1 0}
-  } else {
-    set direction {-1 0}
-  }
-  lassign $direction dx dy
-  set limit [expr {max([$die dx], [$die dy])}]
-  for {set distance 0} {$distance < $limit} {incr distance $step} {
-    set px [expr {$x + $dx * $distance}]
-    set py [expr {$y + $dy * $distance}]
-    set inside 0
-    foreach macro $macros {
-      lassign $macro xl yl xh yh
-      if {$px >= $xl && $px <= $xh && $py >= $yl && $py <= $yh} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      # two microns clear of the halo, so that legalization keeps the buffer in the first rows
-      set px [expr {$px + $dx * 2 * $step}]
-      set py [expr {$py + $dy * 2 * $step}]
-      return [list [expr {$px / double($step)}] [expr {$py / double($step)}] [expr {$distance / double($step)}]]
-    }
-  }
-  return {}
-}
-
-# output ports over the slew limit, from the checker's own list
-proc slew_violating_output_ports {} {
-  set block [ord::get_db_block]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  set ports {}
-  foreach line [split $report "\n"] {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-    set bterm [$block findBTerm $name]
-    if {$bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT"} {
-      lappend ports $bterm
-    }
-  }
-  return $ports
-}
-
-proc buffer_port_wires {buffer_cell min_distance} {
-  set block [ord::get_db_block]
-  set halo [expr {round($::macro_halo * [[$block getTech] getDbUnitsPerMicron])}]
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-  }
-  set added 0
-  foreach bterm [slew_violating_output_ports] {
-    set point [free_point_inward $bterm $macros]
-    if {$point eq {}} continue
-    lassign $point x y distance
-    if {$distance < $min_distance} continue
-    set name [$bterm getName]
-    incr added
-    # insert_buffer stops with a floating-point exception in the detailed placer's macro test (SIGFPE in
-    # Opendp::pointOffMacro) when the placer has not run in the session, so the buffer is put in by hand
-    set old_net [$bterm getNet]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_wire_$added]
-    set new_net [odb::dbNet_create $block port_wire_net_$added]
-    $new_net setSigType SIGNAL
-    $bterm disconnect
-    $bterm connect $new_net
-    [$inst findITerm A] connect $old_net
-    [$inst findITerm Y] connect $new_net
-    set units [[$block getTech] getDbUnitsPerMicron]
-    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $inst setPlacementStatus PLACED
-  }
-  return $added
 }
 
 # The top's detailed route takes hours, so its ECO keeps every wire it can. Setup is mended by threshold swaps alone,
@@ -177,7 +82,10 @@ if {$setup_short || $hold_short || $over_limit} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
+  # The global route of this session must see the layers and adjustments of the global route stage. With the
+  # detailed router's layers (M7 over the engines blocked, no adjustments) its guides missed the kept wires, and the
+  # ECO's first pass routed the whole top again (20,934 violations, 46,000 more vias).
+  global_route_layers
   global_route -start_incremental
   set port_wires [buffer_port_wires $port_wire_cell 10]
   # the buffers above are put in by hand, which leaves the estimator's list of changed nets open, so every net is

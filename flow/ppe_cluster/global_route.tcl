@@ -3,6 +3,7 @@ source flow/lib/corners.tcl
 source flow/lib/chains.tcl
 source flow/$::env(BLOCK)/clock.tcl
 source flow/$::env(BLOCK)/route.tcl
+source flow/ppe_cluster/port_wires.tcl
 load_corners cts
 set_kit_rc
 estimate_parasitics -placement
@@ -109,35 +110,52 @@ if {$overflow} {
   error "the route of the repaired nets left an overflow of $overflow, see $congestion"
 }
 
-# The repair on placement estimates does not hold on the routed detours: the header bus to the far engines read
-# -173.8 ps and hold -37.2 ps with global-route parasitics. Setup and then hold are repaired again on the global
-# routes, each inside an incremental route of about two minutes. Legalizing the hold cells and routing them again
-# moved a header bus buffer that drives two engines to -100.3 ps, and a table port register to -15.7 ps of hold, so
-# the rounds repeat until both meet.
-proc failing {} {
-  estimate_parasitics -global_routing
-  return [list [expr {[sta::worst_slack -max] < 0}] [expr {[sta::worst_slack -min] < 0}]]
-}
-
 # The routed top of 7efacc7 had 1,129 pins over the slew limit, and the global routes already show most of them
 # (719, against 276 on placement estimates). Slew and capacitance are repaired once more on the global routes ahead of
-# the timing rounds, which took 4 minutes and left 100 in a trial on this stage's database.
+# the timing rounds, which left 101 in the build of ff60f94, 94 of them output ports whose last wire crosses an engine.
+# Those ports get a buffer at the first free row first. The routed top of cb3c8e9 still had 472 pins over the limit
+# after its threshold swaps, against 101 on its global routes, so this repair takes a wider margin than the tree's.
 estimate_parasitics -global_routing
 set slew_before [sta::max_slew_violation_count]
 global_route -start_incremental
+set port_wires [buffer_port_wires BUFx6f_ASAP7_75t_R 10]
+# the buffers are put in by hand, which leaves the estimator's list of changed nets open, so every net is estimated
+# on placement once before the repair
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+lassign [end_repair_route $congestion] overflow congested
+estimate_parasitics -global_routing
+append text [format "output port wires buffered: %d, pins over the slew limit %d, overflow %d in %d congested gcells\n" \
+  $port_wires [sta::max_slew_violation_count] $overflow $congested]
+
+set routed_slew_margin 25
+global_route -start_incremental
+repair_design -slew_margin $routed_slew_margin -cap_margin $cap_margin
 lassign [end_repair_route $congestion] overflow congested
 estimate_parasitics -global_routing
 append text [format "slew repair on the global routes: %d pins over the slew limit before, %d after, overflow %d in %d congested gcells\n" \
   $slew_before [sta::max_slew_violation_count] $overflow $congested]
 
+# The repair on placement estimates does not hold on the routed detours: the header bus to the far engines read
+# -173.8 ps and hold -37.2 ps with global-route parasitics. Setup and then hold are repaired again on the global
+# routes, each inside an incremental route of about two minutes. Legalizing the hold cells and routing them again
+# moved a header bus buffer that drives two engines to -100.3 ps, and a table port register to -15.7 ps of hold, so
+# the rounds repeat until both reach their margins. The top of cb3c8e9 lost 55 ps of setup at the slow corner and
+# 26 ps of hold at the fast corner between its global routes and its extracted wires, so these margins are wider
+# than the tree's.
+set routed_setup_margin 20
+set routed_hold_margin 30
+proc failing {} {
+  estimate_parasitics -global_routing
+  return [list [expr {[sta::worst_slack -max] < $::routed_setup_margin}] [expr {[sta::worst_slack -min] < $::routed_hold_margin}]]
+}
 set round 0
 lassign [failing] setup_failing hold_failing
 while {($setup_failing || $hold_failing) && $round < 3} {
   incr round
   if {$setup_failing} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+    repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_buffer_removal
     lassign [end_repair_route $congestion] overflow congested
     append text [format "round %d, setup repair on the global routes: overflow %d in %d congested gcells\n" \
       $round $overflow $congested]
@@ -145,7 +163,7 @@ while {($setup_failing || $hold_failing) && $round < 3} {
   }
   if {$hold_failing && !$overflow} {
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+    repair_timing -hold -hold_margin $routed_hold_margin -skip_buffer_removal
     lassign [end_repair_route $congestion] overflow congested
     append text [format "round %d, hold repair on the global routes: overflow %d in %d congested gcells\n" \
       $round $overflow $congested]

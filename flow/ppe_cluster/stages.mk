@@ -2,7 +2,8 @@ CTS_SCRIPT := flow/ppe_cluster/cts.tcl
 CTS_PARTS := flow/ppe_cluster/port_gates.tcl
 GLOBAL_ROUTE_SCRIPT := flow/ppe_cluster/global_route.tcl
 ECO_SCRIPT := flow/ppe_cluster/eco.tcl
-ECO_PARTS := flow/ppe_cluster/eco_swaps.tcl
+ECO_PARTS := flow/ppe_cluster/eco_swaps.tcl flow/ppe_cluster/port_wires.tcl
+GLOBAL_ROUTE_PARTS := flow/ppe_cluster/port_wires.tcl
 
 # The detailed route is a stage of its own, since it takes most of the top's build. The route stage then repairs
 # what the router left and fills the rows, and a change there does not route the top again.
