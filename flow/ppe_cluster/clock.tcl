@@ -7,8 +7,11 @@ set clock_wire_layer M5
 set clock_layers M4-M7
 # Leaf clusters of the sparse trees (ring registers, gated table and access registers) spanned up to 180 um, and
 # their routed leaves reached 184 ps of slew at TT against the 60 ps limit. Leaves are kept to 40 um across, and
-# longer clock wires get a buffer every 60 um.
+# longer clock wires get a buffer every 60 um. A leaf buffer drives at most 20 registers, because 30 registers on a
+# BUFx8 came to 40 to 45 ps at TT on estimated wires even where they lay within 40 um.
 set clock_cluster_diameter 40
+set clock_cluster_size 20
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_buffer_distance 60
 # engines within this of the top mean need no second round
 set engine_clock_tolerance 10

@@ -55,7 +55,7 @@ foreach bterm [$block getBTerms] {
 set macro_clocks [take_macro_clocks]
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets -dont_use_dummy_load
 
 # A clock gate with only a few registers behind it drives them itself. The tree builder gives every gated net a
@@ -97,6 +97,113 @@ foreach inst [$block getInsts] {
   }
   incr collapsed_gates
 }
+
+# wide clock leaves
+# The tree builder checks a cluster's diameter on sink coordinates scaled to the sink region of the net, so along the
+# spine, four times wider than high, leaves of 30 registers reached 150 um across. The sparse gated nets are not
+# clustered at all, and their leaves reached 135 um. A leaf whose registers and buffer do not fit in the cluster
+# diameter is cut across its longer side until every part fits. The first part keeps the leaf buffer, moved to its
+# centre, and each other part gets a leaf buffer fed from the same net, so that every register keeps its number of
+# stages. A leaf buffer more than half the diameter from its registers is moved to them as well, and registers that
+# the builder hung on a net of the tree itself get a leaf buffer of their own.
+proc leaf_span {iterms} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc leaf_parts {loads limit} {
+  lassign [leaf_span $loads] width height
+  if {max($width, $height) <= $limit} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set points [lmap load $loads {list $load [lindex [$load getAvgXY] $index]}]
+  set values [lmap point $points {lindex $point 1}]
+  set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+  set low [lmap point $points {expr {[lindex $point 1] <= $middle ? [lindex $point 0] : [continue]}}]
+  set high [lmap point $points {expr {[lindex $point 1] > $middle ? [lindex $point 0] : [continue]}}]
+  return [concat [leaf_parts $low $limit] [leaf_parts $high $limit]]
+}
+
+# from a pin to the centre of a group of pins, in database units
+proc leaf_distance {iterm group} {
+  lassign [$iterm getAvgXY] found x y
+  set center_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex [$load getAvgXY] 1}]] / double([llength $group])}]
+  set center_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex [$load getAvgXY] 2}]] / double([llength $group])}]
+  return [expr {abs($center_x - $x) + abs($center_y - $y)}]
+}
+
+set leaf_limit [expr {$clock_cluster_diameter * $units}]
+set leaf_masters [concat $clock_buffers $clock_root_buffer]
+set wide_leaves {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq {} || [llength [$net getBTerms]]} continue
+  set buffer [$driver getInst]
+  if {[[$buffer getMaster] getName] ni $leaf_masters || ![single_input $buffer]} continue
+  set registers {}
+  set branches {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set master [[$load getInst] getMaster]
+    # a buffer of the same master on a data net reaches registers at their D pins, and is no leaf
+    if {[$master isSequential] && ![string match ICG* [$master getName]] && [[$load getMTerm] getName] eq "CLK"} {
+      lappend registers $load
+    } else {
+      lappend branches $load
+    }
+  }
+  if {![llength $registers]} continue
+  lassign [leaf_span [concat $registers [list $driver]]] width height
+  if {max($width, $height) <= $leaf_limit && [leaf_distance $driver $registers] <= $leaf_limit / 2} continue
+  lappend wide_leaves [list $buffer $branches [leaf_parts $registers $leaf_limit]]
+}
+set leaf_buffers 0
+set fed_nets {}
+foreach item $wide_leaves {
+  lassign $item buffer branches parts
+  set master [[ord::get_db] findMaster $clock_leaf_buffer]
+  if {[llength $branches]} {
+    set source [[$buffer getFirstOutput] getNet]
+  } else {
+    set source [[input_pin $buffer] getNet]
+  }
+  lappend fed_nets $source
+  foreach part $parts {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex [$load getAvgXY] 1}]] / double([llength $part]) - [$master getWidth] / 2.0)}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex [$load getAvgXY] 2}]] / double([llength $part]) - [$master getHeight] / 2.0)}]
+    if {![llength $branches] && $part eq [lindex $parts 0]} {
+      $buffer setLocation $x $y
+      continue
+    }
+    incr leaf_buffers
+    set copy [odb::dbInst_create $block $master clkbuf_leaf_part_$leaf_buffers]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [input_pin $copy] connect $source
+    set part_net [odb::dbNet_create $block clknet_leaf_part_$leaf_buffers]
+    $part_net setSigType CLOCK
+    [$copy getFirstOutput] connect $part_net
+    foreach load $part {
+      $load disconnect
+      $load connect $part_net
+    }
+  }
+}
+
+# The added leaf buffers put up to 200 um more wire on the nets that feed them, so the buffers on those nets are
+# raised to the root buffer's size. The ring access net's leaf buffers still see about 200 ps of slew at TT on
+# estimated wires, within the 320 ps limit and behind no port register.
+set raised 0
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+foreach net [lsort -unique $fed_nets] {
+  set feeder [[net_driver $net] getInst]
+  if {[[$feeder getMaster] getName] in $clock_buffers} {
+    $feeder swapMaster $root_master
+    incr raised
+  }
+}
 detailed_placement
 
 set gated {}
@@ -121,6 +228,7 @@ set text "clock tree at SS\n"
 append text [format "  %d registers behind clock gates, %d on the ungated tree\n" [llength $gated] [llength $ungated]]
 append text [format "  built: registers mean %.1f ps, latest %.1f ps\n" $register_mean $register_latest]
 append text [format "  %d clock gates drive their registers without tree buffers, %d buffers removed\n" $collapsed_gates $collapsed_buffers]
+append text [format "  %d clock leaves wider than %d um cut into parts, %d leaf buffers added, %d feeding buffers raised\n" [llength $wide_leaves] $clock_cluster_diameter $leaf_buffers $raised]
 append text [format "  %d ports that met only an engine pin got a port buffer\n" $macro_port_buffers]
 
 # The tree builder delays the ungated registers by a chain of buffers to match the gated branches, and the macros'
@@ -336,7 +444,9 @@ write_report cts_tree_clocks.txt [clock_report "clock tree before repair"]
 
 # the scan enable reaches every flop and clock gate, and is buffered once it is free
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# Buffer removal is skipped because setup repair took the four buffers off the long enable net of the collector's
+# result count gate, which then had 470 ps of slew and missed setup at SS by 25 ps.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set mended [mend_hold $hold_margin $hold_delay_cells placement]
