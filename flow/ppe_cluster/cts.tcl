@@ -99,9 +99,9 @@ foreach inst [$block getInsts] {
 }
 
 # wide clock leaves
-# The tree builder checks a cluster's diameter on sink coordinates scaled to the sink region of the net, so along the
-# spine, four times wider than high, leaves of 30 registers reached 150 um across. The sparse gated nets are not
-# clustered at all, and their leaves reached 135 um. A leaf whose registers and buffer do not fit in the cluster
+# The tree builder does not keep the cluster diameter on the spine's nets, whose sink region is four times wider than
+# high (it appears to measure the diameter on coordinates scaled to that region), and leaves of 30 registers reached
+# 150 um across. The sparse gated nets are not clustered at all, and their leaves reached 135 um. A leaf whose registers and buffer do not fit in the cluster
 # diameter is cut across its longer side until every part fits. The first part keeps the leaf buffer, moved to its
 # centre, and each other part gets a leaf buffer fed from the same net, so that every register keeps its number of
 # stages. A leaf buffer more than half the diameter from its registers is moved to them as well, and registers that
