@@ -49,49 +49,64 @@ clocked about 300 ps after their clock pins. The table counts the top's cells by
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Cells of the top
      - Routed, bdd6a0f
      - Global route, ff09159
+     - Global route, c6a3b71
      - Planned
    * - Logic
+     - 11,248
      - 11,248
      - 11,248
      - \
    * - Flops and clock gates
      - 6,704
      - 6,704
+     - 6,704
      - \
    * - Function
+     - 17,952
      - 17,952
      - 17,952
      - 18,000
    * - Repeaters from slew and length repair
      - 13,616
      - 15,959
+     - 17,856
      - 16,000
    * - Hold cells
      - 4,109
      - 7,070
+     - 9,793
      - 7,000
    * - Port buffers
      - 1,180
      - 1,185
+     - 1,279
      - 1,200
    * - Clock tree buffers and other repairs
      - 1,068
      - 499
+     - 493
      - 1,000
    * - Total
      - 37,925
      - 42,665
+     - 47,373
      - about 43,000
 
 The planned total of the top is therefore about 43,000 cells, and the cluster about 251,000 (8 x 26,000 + 43,000).
 The repeaters follow from the wire lengths. About 1,800 bus bits run up to 600 um along the spine, and the build at
-ff09159 gives them 15,959 repeaters, about 9 a bit. That build sets the 320 ps limit on the engines' pins, which the build at bdd6a0f left without
-one, and the correct engine views add the hold cells on the paths into the engines.
+ff09159 gives them 15,959 repeaters, about 9 a bit. That build sets the 320 ps limit on the engines' pins, which the
+build at bdd6a0f left without one, and the correct engine views add the hold cells on the paths into the engines.
+
+The global route of c6a3b71 repairs slew on the global routes with a 25% margin, buffers the output ports whose
+last wire crosses an engine (94) and repeats its timing rounds to +30 ps of hold, because the routed top of cb3c8e9
+lost 472 pins to the slew limit and 26 ps of hold against its global routes. Against the 43,914 cells of the global
+route of ff60f94 that adds 1,160 repeaters, 2,205 hold cells and 94 port buffers. The planned total stays at about
+43,000 until a routed top shows which of them it needs.
 
 SRAMs, clock gates and synchronizers are used only through their wrappers.
 
