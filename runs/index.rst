@@ -360,6 +360,42 @@ the stage reaches them.
      - not run
      - not run
      - 275 cells added, 1 moved
+   * - Top global route with port wire buffers and wider margins (:doc:`2026-12-26-ports-tree-eco-guides`)
+     - ppe_cluster
+     - global route at c6a3b71 in 2 h 49 min; detailed route and route stage by make with 0 violations in 2 h 46 min; ECO not finished
+     - +4.1 (global routes); -29.8 routed and extracted (18 endpoints)
+     - -221.7 routed
+     - +30.0 at FF on the global routes; -2.1 at FF routed (1 endpoint)
+     - 0
+     - 0 router violations; 13 slew misses on the global routes (737 before its repairs)
+     - 6,910.8, 47,373 cells
+   * - Top clock tree with cut leaves, stage run outside make (:doc:`2026-12-26-ports-tree-eco-guides`)
+     - ppe_cluster
+     - clock tree at 6f1bac7 on the present placement
+     - +3.6 (placement estimates)
+     - 0.0
+     - +10.7 at FF
+     - not run
+     - not run; clock-pin slew 36.2 ps at TT and port skew 34.0 ps at SS on estimates
+     - 6,170.3, 42,381 cells
+   * - Measurement database of the build of cb3c8e9, checks and flat timing (:doc:`2026-12-26-ports-tree-eco-guides`)
+     - ppe_cluster
+     - routed, threshold swaps only, outside make
+     - flat -9.9, views -34.8 (func SS)
+     - not recorded
+     - flat -22.9 at FF, views -9.6
+     - 0
+     - IR 1.03% and 1.15%; clocks fail (259.1 ps slew, 63.7 ps port skew); LVS and DRC not run
+     - as the build of cb3c8e9
+   * - Revision B engine full sign-off (:doc:`2026-12-26-ports-tree-eco-guides`)
+     - ppe_engine_b
+     - run 7's database: SIGNOFF PASS, 30 checks
+     - +10.1 (sign-off, SS)
+     - 0.0
+     - +3.6 at FF
+     - not applicable
+     - DRC and LVS pass
+     - 4,668.6 cell area, 140 cells added
    * - Revision B engine ECO, runs 6 and 7, and full sign-off (:doc:`2026-12-25-revision-b`)
      - ppe_engine_b
      - routed and signed off at e0c7413 (run 7): SIGNOFF FAIL on design and record, 28 checks passed

@@ -19,26 +19,26 @@ configuration: stale rows of signoff/pending and the port budgets, which had not
 The top is not signed off. Its first full sign-off run, on the build of 42d31ed, failed on slack, electrical limits,
 clock slew and port skew, one unbounded crossing, VSS drop (6.59%), routing rules, DRC and LVS
 (runs/2026-12-25-cluster-route-repair.rst). Each class was traced to its cause and fixed in the flow
-(runs/2026-12-25-cluster-rebuild.rst), and the top was rebuilt by make from synthesis. The global route of ff60f94
-repairs slew on the global routes, and the detailed route from it (stamps of cb3c8e9) ends with no violation after
-2 h 35 min on 12 threads. Extracted, that routed top reads setup -56.5 ps at SS and hold -9.6 ps at FF, against
--113.6 ps and -7.2 ps from the earlier global route (runs/2026-12-26-cluster-routed.rst). Most of its remaining slew
-misses are output ports whose last wire crosses an engine, where the resizer found no site for a repeater. The ECO
-stage now puts a buffer at the first free row inward from such a pin (b8f2129), and its repair took the top to
--14.4 ps of setup on one endpoint and +10.0 ps of hold with 722 new cells, but their route took 2 h 20 min, as long
-as the top's own, and the stage then stopped on five overlapping resized cells without saving its result (fixed in
-8964608, runs/2026-12-26-port-wires.rst). No routed top of the rebuild has a final database made by make yet, and
-signoff/pending lists each miss with its figure.
+(runs/2026-12-25-cluster-rebuild.rst), and the top was rebuilt by make from synthesis and routed twice since. On the
+routed rebuild of cb3c8e9, checked as a measurement database outside make, IR drop now passes (1.03% on VDD and 1.15%
+on VSS against 2.5%), the crossing and constraint checks failed only on a stale scan_out crossing entry and a stale
+pending row, both now removed, and the clocks check still fails on clock-pin slew (259.1 ps at TT against 60 ps) and
+port skew (63.7 ps at SS against 56 ps). The clock tree's leaves are cut to 40 um and 20 registers since 6f1bac7,
+which reads 36.2 ps and 34.0 ps on placement estimates, but that tree has not been routed. The global route of
+c6a3b71 buffers the output ports over the engines and repairs slew with a wider margin, leaving 13 slew misses on the
+global routes with setup +4.1 ps and hold +30.0 ps (47,373 cells), and its detailed route by make ends with no
+violation in 2 h 46 min. Extracted by the ECO stage, it reads setup -29.8 ps at SS (18 endpoints) and hold -2.1 ps at
+FF (1 endpoint), against -56.5 ps and -9.6 ps on the previous build. The ECO stage's own route, which had routed the
+whole top again, now takes the global route stage's layer settings (runs/2026-12-26-ports-tree-eco-guides.rst). No
+routed top of the rebuild has a final database made by make yet, and signoff/pending lists each miss with its figure.
 
 Revision B is specified (doc/interface.rst, section Revision B) and reviewed (doc/design_review.rst, rows E1 to E5).
 Its RTL changes and tests are patches in eco/. The new cases observe the cluster's ports only (30d8217), and make
 bench-b passes every old and new case on revision B while the new cases fail on revision A (doc/verification.rst).
 The engine's ECO (make eco-engine-b, scripts at e0c7413, its seventh run) adds 140 cells to revision A's routed engine
-and routes them with no violation. Its sign-off run with --record (2026-12-26) passed 29 checks, among them layout,
-timing (setup +10.1 ps at SS, hold +3.6 ps at FF), equivalence, the frozen layout, gate-level simulation and
-mutants, and failed only on a signoff/pending row that the run had made stale. A clean repeat passed the 25 checks it
-reached before it was stopped at the end of the session, so SIGNOFF PASS is not yet shown
-(runs/excerpts/ppe_engine_b_signoff_record.txt). Its issue select meets the period with
+and routes them with no violation. Its full sign-off run on 2026-12-26 gives SIGNOFF PASS with 30 checks passed,
+among them timing (setup +10.1 ps at SS, hold +3.6 ps at FF), equivalence, the frozen layout, gate-level simulation,
+mutants, DRC, LVS and IR drop (runs/excerpts/ppe_engine_b_signoff_pass.txt). Its issue select meets the period with
 115.0 ps left at SS, so ECO 1 took 124.3 ps of the 239.3 ps that revision A kept for it. The top's ECO is tried to its
 sizing on an older routed top (71f200d): the dispatcher's choice keeps +58.4 ps and the ring-to-packet paths +59.0 ps
 on placement estimates with 276 of the 300 cells. It has not been routed, since revision A's top has no final
@@ -60,13 +60,13 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 |---|---|---|---|
 | Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +12.4 ps | full sign-off runs of the engine built at ea4b09c; runs/2026-12-24-engine-signoff-budget.rst |
 | Hold at FF, engine | met after extraction | sign-off +3.5 ps in both modes | same run |
-| Packet clock at SS, top | 1.120 ns, met after extraction | sign-off -1.5 ps at one output port (tbl1_req_key[16]) at 42d31ed; the rebuild, routed from the global route of ff60f94 (stamps of cb3c8e9) and extracted by its ECO stage, -56.5 ps before the ECO (41 endpoints), -14.4 ps after its repair before the route (b8f2129) | full sign-off run of the top built at 42d31ed; runs/2026-12-26-port-wires.rst |
+| Packet clock at SS, top | 1.120 ns, met after extraction | sign-off -1.5 ps at one output port (tbl1_req_key[16]) at 42d31ed; the rebuild routed at cb3c8e9 and extracted by its ECO stage, -56.5 ps before the ECO (41 endpoints); the global route of c6a3b71 +4.1 ps on the global routes and -29.8 ps (18 endpoints) routed and extracted before its ECO | full sign-off run of the top built at 42d31ed; runs/2026-12-26-port-wires.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
 | Issue select reserve | at least 200 ps | 239.3 ps on the final database (300.7 ps placed); revision B keeps 115.0 ps after ECO 1 on its final database (e0c7413, run 7); the 200 ps reserve is revision A's | scripts/reserve_slack.tcl with RESERVE_STAGE=final on the engine built at ea4b09c, run on 2026-12-25 |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
 | Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run, engine run at ea4b09c, and in CI |
 | Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.41, 2.87, 2.50 cycles at 3, 4, 5) | runs/2026-12-23-sizing.rst |
 | Cells per engine | about 26,000 | 25,933 routed | engine built at ea4b09c |
-| Top cells | about 18,000 of function; about 43,000 with repeaters and hold cells (corrected plan) | function 17,952; 37,925 routed at 42d31ed; 43,914 routed from ff60f94's global route, before its ECO, which adds 722 | scripts/cell_classes.tcl; the specification's count by class; route stage's area report |
+| Top cells | about 18,000 of function; about 43,000 with repeaters and hold cells (corrected plan) | function 17,952; 37,925 routed at 42d31ed; 43,914 routed at cb3c8e9 before its ECO; 47,373 at the global route of c6a3b71 (1,160 more repeaters, 2,205 more hold cells, 94 port wire buffers) | scripts/cell_classes.tcl; the specification's count by class |
 | Cells in total | about 226,000 | 245,389 (8 x 25,933 + 37,925, both routed) | the engine and top builds above |
 | SRAM macros | 24 | 24 (3 an engine) | synthesis |
 | Engine utilization | 46% on the routed database | 45.6% | engine sign-off run |
@@ -76,10 +76,10 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | engine sign-off run; top at 21a2792 and in CI |
 | Mutants | 26 of 30 and 14 of 20 | engine 28 and 19, top 29 and 20 | engine sign-off run; top at 21a2792 and in CI |
 | Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top routed on M2 to M7 with 0 router violations (stamps of cb3c8e9) | runs/2026-12-26-port-wires.rst |
-| Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top VSS 6.59% (at clkbuf_u_engine_3, the spine's outer rails), VDD within, at 42d31ed; the rails' straps are fixed at ff09159 and not yet measured | sign-off runs of both levels; runs/2026-12-25-cluster-rebuild.rst |
+| Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top VDD 1.03%, VSS 1.15% on the measurement database of the rebuild routed at cb3c8e9 (final written outside make; 6.59% on VSS at 42d31ed, before the straps of ff09159) | engine sign-off run; runs/excerpts/ppe_cluster_meas_checks.txt |
 | Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top: setup -1.5 ps at one output port, hold -16.4 ps at FF (38 endpoints) and -61.1 ps in shift at the ring crossing at 42d31ed; routed from ff60f94's global route, func only, the ECO stage's extraction: setup -56.5 ps, hold -9.6 ps at FF | sign-off runs of both levels; runs/2026-12-26-port-wires.rst |
-| Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing fails in all eight sessions on the final databases of 42d31ed (hold -30.3 ps into the engines at FF, flat), from engine views without wires; with wired views the views read 9.5 ps better than flat | scripts/ and Makefile targets; doc/verification.rst; runs/excerpts/ppe_cluster_flat_timing.txt |
-| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); revision B engine (e0c7413, run 7): SIGNOFF FAIL with 29 checks passed, only on a pending row that its own --record run made stale, and a repeat stopped after 25 passed (2026-12-26); top: first full run (42d31ed) fails on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs, and passes the other 20 checks; on the patched stream of bdd6a0f LVS passes, routing has 1 M6 spacing and DRC did not complete | full sign-off runs of both levels on 2026-12-25; signoff/pending |
+| Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing fails in all eight sessions on the measurement database of the rebuild routed at cb3c8e9 (hold -22.9 ps at FF flat, out of the engines), and the engine views put the engines' outputs 63 to 101 ps later than flat timing does, which hides hold misses (cause not found) | scripts/ and Makefile targets; doc/verification.rst; runs/excerpts/ppe_cluster_meas_flat_timing.txt |
+| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); revision B engine (e0c7413, run 7): SIGNOFF PASS, 30 checks (2026-12-26); top: first full run (42d31ed) fails on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs; on the measurement database of the rebuild routed at cb3c8e9, ir, grid, power, crossings and constrained pass and clocks fails; no final top from make | full sign-off runs; runs/excerpts/ppe_cluster_meas_checks.txt; signoff/pending |
 
 The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
 specification's estimates of 26,000 and 18,000. Sign-off allows 1.5 times that figure after synthesis, so its size
