@@ -75,9 +75,9 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Scan chains | at most 800 flops, 10 an engine | engine 10 of 694 or 695, top 8 of 782 or 783 and 1 of 152 | scan shift simulation on the final databases at 42d31ed |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | engine sign-off run; top at 21a2792 and in CI |
 | Mutants | 26 of 30 and 14 of 20 | engine 28 and 19, top 29 and 20 | engine sign-off run; top at 21a2792 and in CI |
-| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top routed on M2 to M7 with 0 router violations (stamps of cb3c8e9) | runs/2026-12-26-port-wires.rst |
+| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top routed on M2 to M7 with 0 router violations (stamps of cb3c8e9, and again from the global route of c6a3b71 in 2 h 46 min) | runs/2026-12-26-port-wires.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top VDD 1.03%, VSS 1.15% on the measurement database of the rebuild routed at cb3c8e9 (final written outside make; 6.59% on VSS at 42d31ed, before the straps of ff09159) | engine sign-off run; runs/excerpts/ppe_cluster_meas_checks.txt |
-| Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top: setup -1.5 ps at one output port, hold -16.4 ps at FF (38 endpoints) and -61.1 ps in shift at the ring crossing at 42d31ed; routed from ff60f94's global route, func only, the ECO stage's extraction: setup -56.5 ps, hold -9.6 ps at FF | sign-off runs of both levels; runs/2026-12-26-port-wires.rst |
+| Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top: setup -1.5 ps at one output port, hold -16.4 ps at FF (38 endpoints) and -61.1 ps in shift at the ring crossing at 42d31ed; routed from ff60f94's global route, func only, the ECO stage's extraction: setup -56.5 ps, hold -9.6 ps at FF; routed from c6a3b71's global route (make, 2026-12-26), before its ECO: setup -29.8 ps (18 endpoints), hold -2.1 ps at FF (1 endpoint) | sign-off runs of both levels; runs/2026-12-26-port-wires.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
 | Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing fails in all eight sessions on the measurement database of the rebuild routed at cb3c8e9 (hold -22.9 ps at FF flat, out of the engines), and the engine views put the engines' outputs 63 to 101 ps later than flat timing does, which hides hold misses (cause not found) | scripts/ and Makefile targets; doc/verification.rst; runs/excerpts/ppe_cluster_meas_flat_timing.txt |
 | Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); revision B engine (e0c7413, run 7): SIGNOFF PASS, 30 checks (2026-12-26); top: first full run (42d31ed) fails on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs; on the measurement database of the rebuild routed at cb3c8e9, ir, grid, power, crossings and constrained pass and clocks fails; no final top from make | full sign-off runs; runs/excerpts/ppe_cluster_meas_checks.txt; signoff/pending |
 
