@@ -135,12 +135,18 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 # the top is built on the routed engine's views; CI's early check of the top takes the placed engine's
 VIEW_STAGE ?= final
 views: $(BUILD)/views/$(BLOCK).lef
-$(BUILD)/views.stamp: flow/lib/views.tcl $(LIBRARY) constraints/$(BLOCK)/views.sdc $(BUILD)/$(VIEW_STAGE).odb FORCE
+# (the three corners run side by side, 4 threads each; their margins take most of each session)
+VIEW_THREADS := 4
+$(BUILD)/views.stamp: flow/lib/views.tcl flow/lib/view_margins.tcl $(LIBRARY) constraints/$(BLOCK)/views.sdc \
+  constraints/$(BLOCK)/func.sdc $(BUILD)/$(VIEW_STAGE).odb FORCE
 	$(stamp)
 $(BUILD)/views/$(BLOCK).lef: $(BUILD)/views.stamp
-	CORNER=SS VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD)/logs/views_SS.log flow/lib/views.tcl
-	CORNER=TT VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD)/logs/views_TT.log flow/lib/views.tcl
-	CORNER=FF VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD)/logs/views_FF.log flow/lib/views.tcl
+	@pids=; for corner in SS TT FF; do \
+	  CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) THREADS=$(VIEW_THREADS) openroad -no_init -exit -threads $(VIEW_THREADS) \
+	    -log $(BUILD)/logs/views_$$corner.log flow/lib/views.tcl >$(BUILD)/logs/views_$$corner.out 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h '^view margins\|^  check arcs' $(BUILD)/logs/views_SS.out $(BUILD)/logs/views_TT.out $(BUILD)/logs/views_FF.out || true; \
+	[ $$failed = 0 ] || { tail -n 5 $(BUILD)/logs/views_*.out; exit 1; }
 
 ifeq ($(BLOCK),ppe_cluster)
 $(ENGINE_VIEWS) &: FORCE
@@ -224,7 +230,8 @@ flat-timing:
 	done; done; done; \
 	echo "flat_timing: $$failed of 8 sessions failed"; [ $$failed = 0 ]
 
-# the script must fail on an engine SPEF that lacks a net, on a clock at half its period and on missing files
+# the script must fail on an engine SPEF that lacks a net, on a clock at half its period, on missing files and on a
+# top SPEF whose nets' totals (which the boundary check takes as the top's wire) are twice their capacitances
 FLAT_BAD := tests/cases/flat_timing_bad
 flat-timing-bad:
 	@mkdir -p build/flat-timing-bad
@@ -239,7 +246,13 @@ flat-timing-bad:
 	@if MODE=func CORNER=SS FLAT_OUT=build/flat-timing-bad ENGINE_BUILD=build/flat-timing-bad/absent \
 	  $(FLAT_TIMING) >build/flat-timing-bad/missing.log 2>&1; then echo "flat_timing passed without the engine's files"; exit 1; fi
 	@grep -q 'FAIL .*no build/flat-timing-bad/absent/final.v' build/flat-timing-bad/missing.log || { echo "flat_timing gave no verdict on missing files"; exit 1; }
-	@echo "flat_timing failed on a SPEF without a net, on $(FLAT_BAD)/short_period.sdc and on missing files as expected"
+	@mkdir -p build/flat-timing-bad/cluster
+	@ln -sf $(abspath build/ppe_cluster/final.v) build/flat-timing-bad/cluster/final.v
+	@awk '/^\*D_NET/ {$$3 = $$3 * 2} {print}' build/ppe_cluster/final.spef >build/flat-timing-bad/cluster/final.spef
+	@if MODE=func CORNER=SS FLAT_OUT=build/flat-timing-bad CLUSTER_BUILD=build/flat-timing-bad/cluster \
+	  $(FLAT_TIMING) >build/flat-timing-bad/boundary.log 2>&1; then echo "flat_timing passed a top SPEF whose nets claim twice their wire"; exit 1; fi
+	@grep -q "FAIL .* nets across the engines' edges read less wire" build/flat-timing-bad/boundary.log || { echo "flat_timing gave no verdict on the boundary nets"; exit 1; }
+	@echo "flat_timing failed on a SPEF without a net, on $(FLAT_BAD)/short_period.sdc, on missing files and on a top SPEF whose nets claim twice their wire, as expected"
 
 # the views of every level as delivered, after the final stages of both levels of revision A; each level keeps its own
 # thread count, which the exported THREADS of this make would otherwise replace. Revision B's levels come from their

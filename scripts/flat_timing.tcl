@@ -209,8 +209,41 @@ if {$model eq "netlist"} {
   }
 }
 
-# the port loads that the SDC sets are timed only once the top's parasitics are read again
+# The port loads that the SDC sets are timed only once the top's parasitics are read again. Read alone, the top's
+# SPEF leaves every net across an engine's edge without the engine's part, and the timer then sees no wire on it at
+# all (an engine output read 0.5 fF where its wires hold 20.7 fF), so each engine's SPEF is read again after it.
 read_spef $cluster_build/final.spef
+if {$model eq "netlist"} {
+  foreach engine $engines {
+    read_spef -path [get_full_name $engine] $engine_spef
+  }
+}
+
+# Every net that touches an engine keeps at least the wire of the top's SPEF; engine outputs read with less timed
+# early and hid nothing but made hold out of the engines look worse than it is.
+if {[catch {exec python3 scripts/spef_boundary.py $cluster_build/final.spef ppe_engine} listing]} {
+  fail "no list of the nets across the engines' edges: $listing"
+}
+set short {}
+set boundary_nets 0
+foreach line [split [string trim $listing] \n] {
+  if {![regexp {^(\S+) ([0-9.]+) } $line -> net_name spef_total]} {
+    fail "unparsed line from spef_boundary.py: $line"
+  }
+  set text [capture {report_net -digits 4 $net_name}]
+  if {![regexp -line {^\s*Wire capacitance: ([0-9.]+(?:e[-+]?[0-9]+)?)} $text -> wire_min]} {
+    fail "no wire capacitance for $net_name:\n$text"
+  }
+  incr boundary_nets
+  if {$wire_min < 0.95 * $spef_total} {
+    lappend short "$net_name [format %.2f $wire_min] fF, [format %.2f $spef_total] fF in the top's SPEF"
+  }
+}
+save ${name}_boundary.txt "[expr {$boundary_nets - [llength $short]}] of $boundary_nets nets across the engines' edges keep the top's wire\n[join $short \n]\n"
+if {[llength $short]} {
+  fail "[llength $short] of $boundary_nets nets across the engines' edges read less wire than the top's SPEF holds, first: [lindex $short 0]"
+}
+step "boundary nets annotated ($boundary_nets)"
 
 # Sign-off judges the constraints. Here only a register without a clock fails, since it would leave part of
 # an engine untimed.
