@@ -12,8 +12,9 @@ if {$stage in {route final}} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   # the extractor keeps its result in the database, and the timer sees it only once it is read back as SPEF
   file mkdir $out/views
-  write_spef $out/views/$design.spef
-  read_spef $out/views/$design.spef
+  # one file a corner, since the three corners run side by side
+  write_spef $out/views/${design}_[string tolower $corner].spef
+  read_spef $out/views/${design}_[string tolower $corner].spef
 } else {
   estimate_parasitics -placement
 }
@@ -21,6 +22,9 @@ if {$stage in {route final}} {
 file mkdir $out/views
 set suffix [string tolower $corner]
 write_timing_model -library_name ${design}_$suffix -cell_name $design $out/views/${design}_$suffix.lib
+# the bare arcs computed again with the block's derates, input transitions and earliest or latest arrivals
+source flow/lib/view_margins.tcl
+view_margins::apply $out/views/${design}_$suffix.lib $corner $out/reports/views_margins_$suffix.txt
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
   write_verilog $out/views/$design.v

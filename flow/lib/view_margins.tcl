@@ -1,0 +1,322 @@
+# Margins of a block's timing view, sourced by views.tcl once write_timing_model has written the bare view.
+#
+# The bare view read the top's paths into and out of the engines up to 55 ps better than flat timing of the same
+# databases (setup into the engines at SS, -34.8 against -90.1 ps; hold out of them at FF, 40.5 against 29.4 ps), for
+# three reasons seen in the view's arcs against the timer's paths:
+#  - its setup and hold arcs carry no derate, and the top's derates apply only to delay arcs, never to check arcs,
+#    so the block's own early and late derates on its internal data and clock paths were lost;
+#  - its check arcs are single values at an ideal input transition, while a slow transition from the top slows the
+#    block's input buffer (127 ps at 97 ps of transition at SS, against about 20 ps at an ideal one);
+#  - a delay arc has one value for both checks, and write_timing_model gives it the latest arrival (res_data[13] at
+#    FF: 223.7 ps, against 212.9 ps for the earliest at the same load), so the top's hold checks read it late;
+#  - a delay arc is indexed by the load outside the pin, while the top adds the pin's own capacitance (the block's
+#    wire behind the pin, 1.7 to 2.6 fF) to that load, which reads the arc about 3 ps late at FF.
+# Here each arc is computed again from the block's paths:
+#  - a setup arc with the block's derates (from its functional SDC) and at the largest input transition that the
+#    view allows, which the view then states as the pin's max_transition, so that the top's repairs keep to it;
+#  - a hold arc with the block's derates and at an ideal input transition, the earliest that data can arrive;
+#  - a delay arc moved to the earliest arrival at the fast and typical corners, where hold binds, and to the latest
+#    at the slow corner, where setup binds, both at the load that the top will look up. The top derates delay arcs
+#    itself, so they stay underated. At the slow corner such an arc is late for the top's hold checks, and at the
+#    others early for its setup checks, by the spread between the block's earliest and latest arrivals at a pin
+#    (about 11 ps at FF); flat timing, which has no views, judges both.
+# Before anything is changed, the bare arcs are computed here too, and a bare arc that this script does not reproduce
+# within the tolerance stops the stage, since a margin added to an arc that it does not understand would mean nothing.
+# Requires: design, corner, out, suffix, and the block's timing loaded with its constraints and parasitics.
+
+namespace eval view_margins {
+  # ps; the data inputs' largest transition at each corner, stated in the view as max_transition
+  variable input_slew [dict create SS 100.0 TT 80.0 FF 65.0]
+  # the delay arcs' side at each corner
+  variable output_side [dict create SS max TT min FF min]
+  # fF of load, beside the pin's own capacitance, at which a delay arc is moved
+  variable reference_load 5.0
+  # ps
+  variable tolerance_check 0.5
+  variable tolerance_delay 2.0
+}
+
+# the worst slack of a path search, or "" without a path; a path's objects are gone once the next search starts
+proc view_margins::slack {side args} {
+  set paths [find_timing_paths {*}$args -path_delay $side]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# the bare view's arcs: pin -> {capacitance c direction d arcs {{related type transition values index} ...}}
+proc view_margins::read_view {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pins [dict create]
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set index {}
+  set number 0
+  foreach line $lines {
+    if {[regexp {^\s*(bus|bundle)\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      dict set pins $pin capacitance 0
+      dict set pins $pin direction ""
+      dict set pins $pin arcs {}
+    } elseif {$pin ne "" && [regexp {^\s*direction : (\w+);} $line -> direction]} {
+      dict set pins $pin direction $direction
+    } elseif {$pin ne "" && [regexp {^\s*capacitance : ([-0-9.]+);} $line -> capacitance]} {
+      dict set pins $pin capacitance $capacitance
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> table]} {
+      set index {}
+    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
+      set index [lmap value [split $values ,] {string trim $value}]
+    } elseif {$table ne "" && [regexp {^\s*values\("([^"]+)"\)} $line -> values]} {
+      set transition [expr {[string match *rise* $table] ? "rise" : "fall"}]
+      # the clock pin's insertion delays (min_ and max_clock_tree_path) are kept as written
+      if {$type in {min_clock_tree_path max_clock_tree_path}} {
+        set table ""
+        incr number
+        continue
+      }
+      dict with pins $pin {
+        lappend arcs [list $related $type $transition [lmap value [split $values ,] {string trim $value}] $index $number]
+      }
+      set table ""
+    }
+    incr number
+  }
+  return [list $lines $pins]
+}
+
+# linear interpolation in a one-dimensional table, and extrapolation past its ends
+proc view_margins::lookup {index values x} {
+  set n [llength $index]
+  set i 0
+  while {$i < $n - 2 && $x > [lindex $index [expr {$i + 1}]]} {
+    incr i
+  }
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+proc view_margins::clock_of {port_name} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port_name} {
+        return $clock
+      }
+    }
+  }
+  return ""
+}
+
+# computed: key "pin related type transition" -> value (a check) or arrival (a delay)
+proc view_margins::compute {pins clocks types} {
+  set values [dict create]
+  dict for {pin fields} $pins {
+    foreach arc [dict get $fields arcs] {
+      lassign $arc related type transition
+      if {$type ni $types} continue
+      set clock [dict get $clocks $related]
+      set period [get_property $clock period]
+      switch $type {
+        setup_rising {
+          set slack [view_margins::slack max -${transition}_from [get_ports $pin] -to $clock]
+          set value [expr {$slack eq "" ? "" : $period - $slack}]
+        }
+        hold_rising {
+          set slack [view_margins::slack min -${transition}_from [get_ports $pin] -to $clock]
+          set value [expr {$slack eq "" ? "" : -$slack}]
+        }
+        rising_edge {
+          set max [view_margins::slack max -from $clock -${transition}_to [get_ports $pin]]
+          set min [view_margins::slack min -from $clock -${transition}_to [get_ports $pin]]
+          set value [expr {$max eq "" || $min eq "" ? "" : [list [expr {$period - $max}] $min]}]
+        }
+        default {
+          set value ""
+        }
+      }
+      dict set values [list $pin $related $type $transition] $value
+    }
+  }
+  return $values
+}
+
+proc view_margins::range {moves} {
+  if {![llength $moves]} {
+    return "none"
+  }
+  set sorted [lsort -real $moves]
+  return [format "%.1f to %.1f ps" [lindex $sorted 0] [lindex $sorted end]]
+}
+
+proc view_margins::apply {file corner report} {
+  variable input_slew
+  variable output_side
+  variable reference_load
+  variable tolerance_check
+  variable tolerance_delay
+  lassign [read_view $file] lines pins
+  set slew [dict get $input_slew $corner]
+  set side [dict get $output_side $corner]
+
+  # every arc's clock, and the ports that it relates to
+  set clocks [dict create]
+  dict for {pin fields} $pins {
+    foreach arc [dict get $fields arcs] {
+      set related [lindex $arc 0]
+      if {![dict exists $clocks $related]} {
+        set clock [clock_of $related]
+        if {$clock eq ""} {
+          error "view margins: the arc of $pin relates to $related, which is no clock's source"
+        }
+        dict set clocks $related $clock
+      }
+    }
+  }
+
+  # bare arcs first: data inputs at an ideal transition, outputs at the reference load, no derate
+  set_input_transition 0 [all_inputs]
+  dict for {pin fields} $pins {
+    set port [get_ports $pin]
+    set related_done {}
+    foreach arc [dict get $fields arcs] {
+      set related [lindex $arc 0]
+      if {$related in $related_done} continue
+      lappend related_done $related
+      set clock [dict get $clocks $related]
+      if {[dict get $fields direction] eq "input"} {
+        set_input_delay 0 -clock $clock -add_delay $port
+      } else {
+        set_output_delay 0 -clock $clock -add_delay $port
+        set_load $reference_load $port
+      }
+    }
+  }
+
+  set bare [compute $pins $clocks {setup_rising hold_rising rising_edge}]
+
+  # the block's derates, from its functional SDC, and the transitions of each check
+  set derates 0
+  set channel [open constraints/$::env(BLOCK)/func.sdc]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_timing_derate } $line]} {
+      eval $line
+      incr derates
+    }
+  }
+  close $channel
+  if {!$derates} {
+    error "view margins: no set_timing_derate in constraints/$::env(BLOCK)/func.sdc"
+  }
+  set_input_transition $slew [all_inputs]
+  set late [compute $pins $clocks setup_rising]
+  set_input_transition 0 [all_inputs]
+  set early [compute $pins $clocks hold_rising]
+
+  # the new view
+  set unmatched {}
+  set later {}
+  set rows {}
+  set check_moves {}
+  set delay_moves {}
+  dict for {pin fields} $pins {
+    foreach arc [dict get $fields arcs] {
+      lassign $arc related type transition values index number
+      set key [list $pin $related $type $transition]
+      if {$type in {setup_rising hold_rising}} {
+        if {[llength $values] != 1} {
+          lappend unmatched "$key: a check table of [llength $values] values"
+          continue
+        }
+        set computed [dict get $bare $key]
+        if {$computed eq "" || abs($computed - [lindex $values 0]) > $tolerance_check} {
+          lappend unmatched "$key: [lindex $values 0] in the view, [expr {$computed eq "" ? "no path" : [format %.3f $computed]}] here"
+          continue
+        }
+        set new [dict get [expr {$type eq "setup_rising" ? $late : $early}] $key]
+        lappend check_moves [expr {$new - [lindex $values 0]}]
+        lappend rows [format "%-40s %-12s %-4s %10.2f %10.2f" $pin $type $transition [lindex $values 0] $new]
+        set line [lindex $lines $number]
+        regsub {values\("[^"]+"\)} $line [format {values("%.5f")} $new] line
+        lset lines $number $line
+      } elseif {$type eq "rising_edge"} {
+        set computed [dict get $bare $key]
+        if {$computed eq "" || [llength $index] != [llength $values]} {
+          lappend unmatched "$key: no path or no load index"
+          continue
+        }
+        lassign $computed latest earliest
+        # The table is indexed by the load outside the pin, but the top adds the pin's own capacitance (the
+        # block's wire behind it) to that load, so the arc is moved to meet the arrival at that sum.
+        set bare_table [lookup $index $values $reference_load]
+        if {$latest < $bare_table - $tolerance_delay} {
+          lappend unmatched "$key: [format %.3f $bare_table] in the view at $reference_load fF, latest arrival [format %.3f $latest] here"
+          continue
+        }
+        if {$latest > $bare_table + $tolerance_delay} {
+          lappend later "$key: [format %.3f $bare_table] in the view, latest arrival [format %.3f $latest] here"
+        }
+        set table [lookup $index $values [expr {$reference_load + [dict get $fields capacitance]}]]
+        set move [expr {($side eq "max" ? $latest : $earliest) - $table}]
+        lappend delay_moves $move
+        lappend rows [format "%-40s %-12s %-4s %10.2f %10.2f" $pin $type $transition $table [expr {$table + $move}]]
+        set line [lindex $lines $number]
+        set moved [join [lmap value $values {format %.5f [expr {$value + $move}]}] ","]
+        regsub {values\("[^"]+"\)} $line "values(\"$moved\")" line
+        lset lines $number $line
+      } else {
+        lappend unmatched "$key: an arc of type $type"
+      }
+    }
+  }
+  if {[llength $unmatched]} {
+    set channel [open $report w]
+    puts $channel "view margins at $corner: [llength $unmatched] arcs of the bare view not reproduced\n[join $unmatched \n]"
+    close $channel
+    error "view margins: [llength $unmatched] arcs of the bare view not reproduced, first: [lindex $unmatched 0]"
+  }
+
+  # the inputs' largest transition, on every data input that has a check
+  set text {}
+  set pin ""
+  foreach line $lines {
+    lappend text $line
+    if {[regexp {^\s*(bus|bundle)\(} $line]} {
+      set pin ""
+      continue
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+    if {$pin ne "" && [regexp {^(\s*)capacitance : } $line -> indent] && [dict exists $pins $pin] &&
+        [dict get $pins $pin direction] eq "input" && [llength [dict get $pins $pin arcs]]} {
+      lappend text "${indent}max_transition : [format %.1f $slew];"
+    }
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $text \n]
+  close $channel
+
+  set summary "view margins at $corner: $derates derates from constraints/$::env(BLOCK)/func.sdc, setup arcs at $slew ps of input transition (the pins' max_transition), hold arcs at 0 ps, delay arcs at the [expr {$side eq "max" ? "latest" : "earliest"}] arrival\n"
+  append summary "  check arcs moved [range $check_moves] ([llength $check_moves] arcs), delay arcs moved [range $delay_moves] ([llength $delay_moves] arcs)\n"
+  append summary "  [llength $later] delay arcs of the bare view lay more than $tolerance_delay ps before the latest arrival found here (listed below)\n"
+  set channel [open $report w]
+  puts $channel $summary
+  puts $channel [format "%-40s %-12s %-4s %10s %10s" pin arc edge "bare (ps)" "view (ps)"]
+  puts $channel [join $rows \n]
+  if {[llength $later]} {
+    puts $channel "\ndelay arcs of the bare view earlier than the latest arrival found here\n[join $later \n]"
+  }
+  close $channel
+  puts -nonewline $summary
+}
