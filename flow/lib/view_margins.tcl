@@ -14,7 +14,9 @@
 # Here each arc is computed again from the block's paths:
 #  - a setup arc with the block's derates (from its functional SDC) and at the largest input transition that the
 #    view allows, which the view then states as the pin's max_transition, so that the top's repairs keep to it;
-#  - a hold arc with the block's derates and at an ideal input transition, the earliest that data can arrive;
+#    a slow clock at the pin would make the block's clock later and the arc smaller, so the clock is kept ideal;
+#  - a hold arc with the block's derates, an ideal input transition and the clock pin's largest transition (stated
+#    as its max_transition), so that data comes earliest and the block's clock latest;
 #  - a delay arc moved to the earliest arrival at the fast and typical corners, where hold binds, and to the latest
 #    at the slow corner, where setup binds, both at the load that the top will look up. The top derates delay arcs
 #    itself, so they stay underated. At the slow corner such an arc is late for the top's hold checks, and at the
@@ -27,6 +29,12 @@
 namespace eval view_margins {
   # ps; the data inputs' largest transition at each corner, stated in the view as max_transition
   variable input_slew [dict create SS 100.0 TT 80.0 FF 65.0]
+  # ps; the clock pins' largest transition, stated as max_transition; the block's clock is latest at it
+  variable clock_slew [dict create SS 40.0 TT 30.0 FF 25.0]
+  # fF; the outputs' largest load, stated as max_capacitance. A view lumps the load that it drives, while the top's
+  # wire behind a pin is resistive: with 31.7 fF of wire behind a BUFx2 port buffer, flat timing read the next cell
+  # 14.7 ps later at SS than the view did. About a third of the engines' outputs drove more than 15 fF.
+  variable output_max_cap 15.0
   # the delay arcs' side at each corner
   variable output_side [dict create SS max TT min FF min]
   # fF of load, beside the pin's own capacitance, at which a delay arc is moved
@@ -163,12 +171,15 @@ proc view_margins::range {moves} {
 
 proc view_margins::apply {file corner report} {
   variable input_slew
+  variable clock_slew
+  variable output_max_cap
   variable output_side
   variable reference_load
   variable tolerance_check
   variable tolerance_delay
   lassign [read_view $file] lines pins
   set slew [dict get $input_slew $corner]
+  set clock_transition [dict get $clock_slew $corner]
   set side [dict get $output_side $corner]
 
   # every arc's clock, and the ports that it relates to
@@ -186,7 +197,15 @@ proc view_margins::apply {file corner report} {
     }
   }
 
-  # bare arcs first: data inputs at an ideal transition, outputs at the reference load, no derate
+  set clock_ports [get_ports [dict keys $clocks]]
+  set data_ports {}
+  dict for {pin fields} $pins {
+    if {[dict get $fields direction] eq "input" && [llength [dict get $fields arcs]]} {
+      lappend data_ports [get_ports $pin]
+    }
+  }
+
+  # bare arcs first: inputs and clocks at an ideal transition, outputs at the reference load, no derate
   set_input_transition 0 [all_inputs]
   dict for {pin fields} $pins {
     set port [get_ports $pin]
@@ -206,6 +225,12 @@ proc view_margins::apply {file corner report} {
   }
 
   set bare [compute $pins $clocks {setup_rising hold_rising rising_edge}]
+  # the latest arrivals come with the slowest clock at the pin
+  if {$side eq "max"} {
+    set_input_transition $clock_transition $clock_ports
+    set latest_arrivals [compute $pins $clocks rising_edge]
+    set_input_transition 0 $clock_ports
+  }
 
   # the block's derates, from its functional SDC, and the transitions of each check
   set derates 0
@@ -220,9 +245,11 @@ proc view_margins::apply {file corner report} {
   if {!$derates} {
     error "view margins: no set_timing_derate in constraints/$::env(BLOCK)/func.sdc"
   }
-  set_input_transition $slew [all_inputs]
+  # setup: slowest data, fastest clock; hold: fastest data, slowest clock
+  set_input_transition $slew $data_ports
   set late [compute $pins $clocks setup_rising]
-  set_input_transition 0 [all_inputs]
+  set_input_transition 0 $data_ports
+  set_input_transition $clock_transition $clock_ports
   set early [compute $pins $clocks hold_rising]
 
   # the new view
@@ -269,7 +296,16 @@ proc view_margins::apply {file corner report} {
           lappend later "$key: [format %.3f $bare_table] in the view, latest arrival [format %.3f $latest] here"
         }
         set table [lookup $index $values [expr {$reference_load + [dict get $fields capacitance]}]]
-        set move [expr {($side eq "max" ? $latest : $earliest) - $table}]
+        if {$side eq "max"} {
+          set chosen [lindex [dict get $latest_arrivals $key] 0]
+          if {$chosen eq ""} {
+            lappend unmatched "$key: no latest arrival with the slowest clock"
+            continue
+          }
+        } else {
+          set chosen $earliest
+        }
+        set move [expr {$chosen - $table}]
         lappend delay_moves $move
         lappend rows [format "%-40s %-12s %-4s %10.2f %10.2f" $pin $type $transition $table [expr {$table + $move}]]
         set line [lindex $lines $number]
@@ -298,16 +334,23 @@ proc view_margins::apply {file corner report} {
       continue
     }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
-    if {$pin ne "" && [regexp {^(\s*)capacitance : } $line -> indent] && [dict exists $pins $pin] &&
-        [dict get $pins $pin direction] eq "input" && [llength [dict get $pins $pin arcs]]} {
-      lappend text "${indent}max_transition : [format %.1f $slew];"
+    if {$pin ne "" && [regexp {^(\s*)capacitance : } $line -> indent] && [dict exists $pins $pin]} {
+      if {[dict exists $clocks $pin]} {
+        lappend text "${indent}max_transition : [format %.1f $clock_transition];"
+      } elseif {[llength [dict get $pins $pin arcs]]} {
+        if {[dict get $pins $pin direction] eq "input"} {
+          lappend text "${indent}max_transition : [format %.1f $slew];"
+        } else {
+          lappend text "${indent}max_capacitance : [format %.1f $output_max_cap];"
+        }
+      }
     }
   }
   set channel [open $file w]
   puts -nonewline $channel [join $text \n]
   close $channel
 
-  set summary "view margins at $corner: $derates derates from constraints/$::env(BLOCK)/func.sdc, setup arcs at $slew ps of input transition (the pins' max_transition), hold arcs at 0 ps, delay arcs at the [expr {$side eq "max" ? "latest" : "earliest"}] arrival\n"
+  set summary "view margins at $corner: $derates derates from constraints/$::env(BLOCK)/func.sdc, setup arcs at $slew ps of input transition (the pins' max_transition) and an ideal clock, hold arcs at an ideal input and a clock of $clock_transition ps (the clock pins' max_transition), delay arcs at the [expr {$side eq "max" ? "latest arrival with that clock" : "earliest arrival with an ideal clock"}], outputs' max_capacitance $output_max_cap fF\n"
   append summary "  check arcs moved [range $check_moves] ([llength $check_moves] arcs), delay arcs moved [range $delay_moves] ([llength $delay_moves] arcs)\n"
   append summary "  [llength $later] delay arcs of the bare view lay more than $tolerance_delay ps before the latest arrival found here (listed below)\n"
   set channel [open $report w]
