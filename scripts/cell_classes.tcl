@@ -12,7 +12,7 @@ set classes {
   tie_cells        {master {TIEHI* TIELO*}}
   clock_tree       {name {clkbuf* delaybuf* max_length* clkload* cts_*}}
   hold_cells       {name {hold* hold_mend* hold_port*}}
-  port_buffers     {name {port_buffer* port_wire*}}
+  port_buffers     {name {port_buffer* port_wire* engine_output*}}
   design_repair    {name {place* wire* max_cap* fanout* load_slew* input* output*}}
   timing_repair    {name {rebuffer* split* clone* gate_clone* sizeup* buffer*}}
 }

@@ -31,9 +31,11 @@ namespace eval view_margins {
   variable input_slew [dict create SS 100.0 TT 80.0 FF 65.0]
   # ps; the clock pins' largest transition, stated as max_transition; the block's clock is latest at it
   variable clock_slew [dict create SS 40.0 TT 30.0 FF 25.0]
-  # fF; the outputs' largest load, stated as max_capacitance. A view lumps the load that it drives, while the top's
-  # wire behind a pin is resistive: with 31.7 fF of wire behind a BUFx2 port buffer, flat timing read the next cell
-  # 14.7 ps later at SS than the view did. About a third of the engines' outputs drove more than 15 fF.
+  # fF; the outputs' largest load outside the pin. A view lumps the load that it drives, while the top's wire
+  # behind a pin is resistive: with 31.7 fF of wire behind a BUFx2 port buffer, flat timing read the next cell
+  # 14.7 ps later at SS than the view did. About a third of the engines' outputs drove more than 15 fF. The timer
+  # holds max_capacitance against the whole net, the pin's own capacitance (the block's wire behind it, up to
+  # 14.3 fF on a scan output) included, so each pin states its own capacitance and this.
   variable output_max_cap 15.0
   # the delay arcs' side at each corner
   variable output_side [dict create SS max TT min FF min]
@@ -59,6 +61,7 @@ proc view_margins::read_view {file} {
   set lines [split [read $channel] \n]
   close $channel
   set pins [dict create]
+  set kept {}
   set pin ""
   set related ""
   set type ""
@@ -87,8 +90,13 @@ proc view_margins::read_view {file} {
       set index [lmap value [split $values ,] {string trim $value}]
     } elseif {$table ne "" && [regexp {^\s*values\("([^"]+)"\)} $line -> values]} {
       set transition [expr {[string match *rise* $table] ? "rise" : "fall"}]
-      # the clock pin's insertion delays (min_ and max_clock_tree_path) are kept as written
-      if {$type in {min_clock_tree_path max_clock_tree_path}} {
+      # The clock pin's insertion delays (min_ and max_clock_tree_path) are kept as written, and so are the
+      # combinational arcs from a reset or the scan mode input to an output (the top's reset bypass in scan mode);
+      # they are counted in the report.
+      if {$type in {min_clock_tree_path max_clock_tree_path combinational}} {
+        if {$type eq "combinational"} {
+          lappend kept "$pin from $related, $transition"
+        }
         set table ""
         incr number
         continue
@@ -100,7 +108,7 @@ proc view_margins::read_view {file} {
     }
     incr number
   }
-  return [list $lines $pins]
+  return [list $lines $pins $kept]
 }
 
 # linear interpolation in a one-dimensional table, and extrapolation past its ends
@@ -177,7 +185,7 @@ proc view_margins::apply {file corner report} {
   variable reference_load
   variable tolerance_check
   variable tolerance_delay
-  lassign [read_view $file] lines pins
+  lassign [read_view $file] lines pins kept
   set slew [dict get $input_slew $corner]
   set clock_transition [dict get $clock_slew $corner]
   set side [dict get $output_side $corner]
@@ -341,7 +349,7 @@ proc view_margins::apply {file corner report} {
         if {[dict get $pins $pin direction] eq "input"} {
           lappend text "${indent}max_transition : [format %.1f $slew];"
         } else {
-          lappend text "${indent}max_capacitance : [format %.1f $output_max_cap];"
+          lappend text "${indent}max_capacitance : [format %.4f [expr {[dict get $pins $pin capacitance] + $output_max_cap}]];"
         }
       }
     }
@@ -350,13 +358,17 @@ proc view_margins::apply {file corner report} {
   puts -nonewline $channel [join $text \n]
   close $channel
 
-  set summary "view margins at $corner: $derates derates from constraints/$::env(BLOCK)/func.sdc, setup arcs at $slew ps of input transition (the pins' max_transition) and an ideal clock, hold arcs at an ideal input and a clock of $clock_transition ps (the clock pins' max_transition), delay arcs at the [expr {$side eq "max" ? "latest arrival with that clock" : "earliest arrival with an ideal clock"}], outputs' max_capacitance $output_max_cap fF\n"
+  set summary "view margins at $corner: $derates derates from constraints/$::env(BLOCK)/func.sdc, setup arcs at $slew ps of input transition (the pins' max_transition) and an ideal clock, hold arcs at an ideal input and a clock of $clock_transition ps (the clock pins' max_transition), delay arcs at the [expr {$side eq "max" ? "latest arrival with that clock" : "earliest arrival with an ideal clock"}], outputs' max_capacitance their own capacitance and $output_max_cap fF\n"
   append summary "  check arcs moved [range $check_moves] ([llength $check_moves] arcs), delay arcs moved [range $delay_moves] ([llength $delay_moves] arcs)\n"
+  append summary "  [llength $kept] combinational arcs kept as written (listed below)\n"
   append summary "  [llength $later] delay arcs of the bare view lay more than $tolerance_delay ps before the latest arrival found here (listed below)\n"
   set channel [open $report w]
   puts $channel $summary
   puts $channel [format "%-40s %-12s %-4s %10s %10s" pin arc edge "bare (ps)" "view (ps)"]
   puts $channel [join $rows \n]
+  if {[llength $kept]} {
+    puts $channel "\ncombinational arcs kept as written\n[join $kept \n]"
+  }
   if {[llength $later]} {
     puts $channel "\ndelay arcs of the bare view earlier than the latest arrival found here\n[join $later \n]"
   }

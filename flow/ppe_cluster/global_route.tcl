@@ -119,14 +119,15 @@ estimate_parasitics -global_routing
 set slew_before [sta::max_slew_violation_count]
 global_route -start_incremental
 set port_wires [buffer_port_wires BUFx6f_ASAP7_75t_R 10]
+set engine_outputs [buffer_engine_outputs BUFx6f_ASAP7_75t_R]
 # the buffers are put in by hand, which leaves the estimator's list of changed nets open, so every net is estimated
 # on placement once before the repair
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 lassign [end_repair_route $congestion] overflow congested
 estimate_parasitics -global_routing
-append text [format "output port wires buffered: %d, pins over the slew limit %d, overflow %d in %d congested gcells\n" \
-  $port_wires [sta::max_slew_violation_count] $overflow $congested]
+append text [format "output port wires buffered: %d, engine outputs buffered: %d, pins over the slew limit %d, overflow %d in %d congested gcells\n" \
+  $port_wires $engine_outputs [sta::max_slew_violation_count] $overflow $congested]
 
 set routed_slew_margin 25
 global_route -start_incremental

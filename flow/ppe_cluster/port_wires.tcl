@@ -97,3 +97,65 @@ proc buffer_port_wires {buffer_cell min_distance} {
   }
   return $added
 }
+
+# The engine's views allow each output 15 fF of load (flow/lib/view_margins.tcl: a view lumps the load that it
+# drives, and 31.7 fF of wire behind an engine's BUFx2 port buffer read 14.7 ps later flat than through the view).
+# The resizer leaves a net that a macro drives as it was (at the placement of a63de4d it found 259 capacitance misses
+# and put 4 buffers in 510 nets), so each engine output over its capacitance or slew limit gets a buffer just outside
+# the engine beside the pin, and the repairs after this step see a net that a cell drives.
+proc violating_engine_outputs {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators
+  set report [sta::redirect_string_end]
+  set iterms {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set slash [string first / $name]
+    if {$slash < 0} continue
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getIoType] eq "OUTPUT" && $iterm ni $iterms} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc buffer_engine_outputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set units [[$block getTech] getDbUnitsPerMicron]
+  # two microns clear of the halo, as for the port wires
+  set clearance [expr {round(($::macro_halo + 2.0) * $units)}]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set added 0
+  set index 1
+  foreach iterm [violating_engine_outputs] {
+    set engine [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    # outward from the engine's nearest edge
+    set edges [list [list [expr {$x - [$engine xMin]}] -1 0] [list [expr {[$engine xMax] - $x}] 1 0] \
+      [list [expr {$y - [$engine yMin]}] 0 -1] [list [expr {[$engine yMax] - $y}] 0 1]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance dx dy
+    set x [expr {$dx < 0 ? [$engine xMin] - $clearance : ($dx > 0 ? [$engine xMax] + $clearance : $x)}]
+    set y [expr {$dy < 0 ? [$engine yMin] - $clearance : ($dy > 0 ? [$engine yMax] + $clearance : $y)}]
+    while {[$block findInst engine_output_$index] ne "NULL" || [$block findNet engine_output_net_$index] ne "NULL"} {
+      incr index
+    }
+    set old_net [$iterm getNet]
+    set inst [odb::dbInst_create $block $master engine_output_$index]
+    set new_net [odb::dbNet_create $block engine_output_net_$index]
+    $new_net setSigType SIGNAL
+    $iterm disconnect
+    $iterm connect $new_net
+    [$inst findITerm A] connect $new_net
+    [$inst findITerm Y] connect $old_net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
