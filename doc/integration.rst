@@ -51,6 +51,22 @@ Every view is delivered for both revisions and for both levels.
      - 0.77 V, 0 C
      - Hold
 
+The timing views are rewritten after write_timing_model (flow/lib/view_margins.tcl; the causes and figures are in
+runs/2026-12-26-views-flat-timing.rst). Their check arcs carry the level's own derates, setup arcs at the largest
+input transition that the view allows and an ideal clock, hold arcs at an ideal input transition and the clock pin at
+its largest transition. Their delay arcs give the earliest arrival at FF and TT and the latest at SS, at the load that
+the chip looks up. Each data input states its transition limit as max_transition (100, 80 and 65 ps at SS, TT and
+FF), each clock pin 40, 30 and 25 ps, and each output max_capacitance of its own capacitance and 15 fF. A chip that
+keeps to these limits times the level on the safe side of flat timing for the check that binds at each corner: hold
+at FF and TT, setup at SS. The slow view is late for hold, and the fast and typical views early for setup, by the
+spread between the earliest and latest arrival at an output (about 11 ps at FF in the engine). The chip applies its
+derates to the delay arcs only, as the top does with the engine's views.
+
+The cluster's own views do not yet pass this step: its check of the bare view stops on 14 arcs that the step does
+not reproduce (setup arcs of pkt_rst_n, ring_rst_n, scan_en and scan_mode, whose paths cross clocks or end in
+recovery checks, and the delay arc of pt_out_data[5], 2.5 ps later in the view than any path found), so no Liberty
+view of the cluster is written with these margins. This is open.
+
 The kit's extraction rules (rcx_patterns.rules of the ASAP7 platform) hold a single extraction model
 (``DensityRate 1 0``), and every stage extracts with model index 0. The wires therefore have one set of parasitics at
 every corner, and the sign-off runs report the same wire capacitance at SS, TT and FF (50.0 pF in the engine, 430.6 pF

@@ -124,7 +124,10 @@ Project scripts
      - Links the routed netlists of the cluster and the engine in sta, so that the eight engines are flat, with the
        extracted parasitics of the top and of each engine copy and the cluster's constraints, and times setup and hold
        with propagated clocks in both modes at SS and at FF, one session each. It fails on negative slack, on a
-       missing input and on a loaded net without parasitics. The memories inside the engines take the derate of the
+       missing input, on a loaded net without parasitics, and on any of the nets across an engine's edge
+       (listed by scripts/spef_boundary.py from the top's SPEF) that the timer gives less than 95% of the top's wire,
+       which happened while the top's SPEF was read again after the constraints without the engines' SPEFs after
+       it. The memories inside the engines take the derate of the
        engine's own constraints, since the cluster's constraints do not name them, and the port budgets count from
        the mean clock arrival at the top's own registers, as they do when the engines are macros. Each session
        reports the worst slack into, out of and inside the engines and compares it with the same top timed with the
@@ -441,7 +444,12 @@ final databases of both levels built at commit 42d31ed (10 engine chains of 694 
 fails on its three broken netlists. The floorplan check passes on the placed engine and fails on its bad input. Flat
 timing has run on the final databases of both levels at 42d31ed, and all eight sessions fail: the top's own hold and
 port misses, and hold into the engines at FF that is 61.7 ps worse flat than with the engines' views
-(runs/2026-12-25-cluster-route-repair.rst). Its bad inputs have not been run on these files.
+(runs/2026-12-25-cluster-route-repair.rst). Those figures came from the script before cf54fb6, which dropped
+the engines' part of every boundary net (runs/2026-12-26-views-flat-timing.rst). Run again on the measurement
+database of the build routed at cb3c8e9, all eight sessions still fail on that database's own misses, and the hold
+gap against the views is gone (out of the engines 29.4 ps flat at FF, 27.6 with the present views). The boundary
+check fails on a top SPEF whose nets claim twice their wire (7,540 of 8,228 nets short), run by hand on that
+database; the make target flat-timing-bad has that case but has not been run on a final top.
 
 Icarus does not evaluate the RTL's concurrent assertions, so the four-state run checks the outputs only. The scan
 shift simulation is zero-delay on placed netlists, and shift timing is left to the timing analysis of the shift mode.
