@@ -112,6 +112,7 @@ $(BUILD)/eco.stamp: $(ECO_SCRIPT) $(ECO_PARTS) flow/$(BLOCK)/clock.tcl flow/$(BL
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(OPENROAD) -log $(BUILD)/logs/eco.log $(ECO_SCRIPT)
+	$(if $(ECO_ROUTE_SCRIPT),$(OPENROAD) -log $(BUILD)/logs/eco_route.log $(ECO_ROUTE_SCRIPT))
 
 $(BUILD)/final.stamp: $(FINISH_SCRIPT) $(AFTER_PLACE) $(BUILD)/eco.odb FORCE
 	$(stamp)

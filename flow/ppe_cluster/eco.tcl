@@ -75,6 +75,8 @@ set added 0
 set rerouted 0
 set violations 0
 set port_wires 0
+set engine_outputs 0
+set routed 0
 set port_wire_cell BUFx6f_ASAP7_75t_R
 if {$setup_short || $hold_short || $over_limit} {
   set block [ord::get_db_block]
@@ -88,6 +90,7 @@ if {$setup_short || $hold_short || $over_limit} {
   global_route_layers
   global_route -start_incremental
   set port_wires [buffer_port_wires $port_wire_cell 10]
+  set engine_outputs [buffer_engine_outputs $port_wire_cell]
   # the buffers above are put in by hand, which leaves the estimator's list of changed nets open, so every net is
   # estimated once and the extracted wires are read back over the unchanged ones
   estimate_parasitics -placement
@@ -139,33 +142,15 @@ if {$setup_short || $hold_short || $over_limit} {
   }
   global_connect
   global_route -end_incremental
-  set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
-  # The router visits every tile in its first passes even when most nets keep their wires, so the ECO's route costs
-  # about half of a full pass each time. It takes the route stage's 12 threads, pinned here.
-  set_thread_count 12
-  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-  set_thread_count $::env(THREADS)
-  set violations [drt::detailed_route_num_drvs]
+  set routed 1
 }
 
-# the routed result is kept whatever the checks below find
-save_stage eco_routed
-fill_rows
-global_connect
-check_placement -verbose
-
-set text "ECO on the routed database\n"
-append text [format "  threshold swaps     %d\n" $swapped]
-append text [format "  pins over the slew or capacitance limit after the swaps  %d\n" $over_limit]
-append text [format "  port wire buffers   %d\n" $port_wires]
-append text [format "  cells added         %d\n" $added]
-append text [format "  nets routed again   %d\n" $rerouted]
-append text [format "  router violations   %d\n" $violations]
-write_report eco_summary.txt $text
-write_report eco_timing_repair.txt [corner_report "ECO, extracted wires of the route"]
-write_report eco_area.txt [area_report "ECO"]
-if {$violations} {
-  save_stage eco_failed
-  error "the ECO route left $violations violations, see $out/reports/eco_drc.rpt"
-}
-save_stage eco
+# The detailed route, the fill and the reports run in a session of their own (flow/ppe_cluster/eco_route.tcl, the
+# next command of the stage), on the database saved here with its guides. This session holds the timer with the
+# extracted wires of both corners: on the routed top of c6a3b71 it grew to 45 GB in the router's stubborn-tiles pass
+# and was stopped by the kernel on the 48 GB machine, while the route stage's router alone peaked at 25 GB.
+save_stage eco_guides
+set channel [open $out/eco_counts.txt w]
+puts $channel [list swapped $swapped over_limit $over_limit port_wires $port_wires engine_outputs $engine_outputs \
+  added $added rerouted $rerouted routed $routed]
+close $channel

@@ -1,0 +1,62 @@
+# The top's ECO, second session: the detailed route of what flow/ppe_cluster/eco.tcl changed, the fill and the
+# reports, on the database that it saved with its guides (eco_guides.odb) and its counts (eco_counts.txt). The timer's
+# parasitics are read only after the route, so the router has the machine's memory to itself.
+source flow/lib/stage.tcl
+source flow/lib/corners.tcl
+source flow/ppe_cluster/clock.tcl
+source flow/ppe_cluster/route.tcl
+load_corners eco_guides
+set_kit_rc
+dont_use_cells
+
+set channel [open $out/eco_counts.txt]
+set counts [read $channel]
+close $channel
+foreach key {swapped over_limit port_wires engine_outputs added rerouted routed} {
+  if {![dict exists $counts $key]} {
+    error "$out/eco_counts.txt has no $key"
+  }
+  set $key [dict get $counts $key]
+}
+
+set violations 0
+if {$routed} {
+  set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
+  # The router visits every tile in its first passes even when most nets keep their wires, so the ECO's route costs
+  # about half of a full pass each time. It takes the route stage's 12 threads, pinned here.
+  set_thread_count 12
+  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+  set_thread_count $::env(THREADS)
+  set violations [drt::detailed_route_num_drvs]
+}
+
+# the routed result is kept whatever the checks below find
+save_stage eco_routed
+fill_rows
+global_connect
+check_placement -verbose
+
+# The new nets are timed without wires until the final stage extracts them; the others keep the extraction that the
+# ECO read.
+read_built_constraints func
+free_scan_enable
+foreach corner $::corners {
+  read_spef -corner $corner $out/eco.spef
+}
+
+set text "ECO on the routed database\n"
+append text [format "  threshold swaps     %d\n" $swapped]
+append text [format "  pins over the slew or capacitance limit after the swaps  %d\n" $over_limit]
+append text [format "  port wire buffers   %d\n" $port_wires]
+append text [format "  engine output buffers  %d\n" $engine_outputs]
+append text [format "  cells added         %d\n" $added]
+append text [format "  nets routed again   %d\n" $rerouted]
+append text [format "  router violations   %d\n" $violations]
+write_report eco_summary.txt $text
+write_report eco_timing_repair.txt [corner_report "ECO, extracted wires of the route"]
+write_report eco_area.txt [area_report "ECO"]
+if {$violations} {
+  save_stage eco_failed
+  error "the ECO route left $violations violations, see $out/reports/eco_drc.rpt"
+}
+save_stage eco
