@@ -174,3 +174,21 @@ by design, where the slack is large.
 
 The views of the engine changed, so the top is built again from synthesis on them (make finish, started after this
 record's runs).
+
+ECO stage on a copy of the routed top of c6a3b71
+------------------------------------------------
+
+To measure the routing, LVS and DRC checks on a routed top of the rebuild, the ECO, final and stream stages of make
+ran on a copy of the build folder of c6a3b71 (THREADS=6, with its route database marked up to date, at nice 10
+beside the views and the top's new build). Its extraction read setup -29.8 ps at SS (18 endpoints) and hold -2.1 ps
+at FF (1 endpoint). Threshold swaps took setup to -12.6 ps on one endpoint; the repair then put in 1 buffer, resized
+4 cells and added 21 hold buffers, for -10.7 ps of setup (one endpoint, tbl1_req_key) and +10.0 ps of hold at FF
+before the route. The detailed placement of the 152 new and resized cells moved one of them 115 um. The ECO route
+then ran from 6,662 violations in its first pass through 2,405, 2,334, 31 and 7, and in its stubborn-tiles pass the
+ECO session grew to 45 GB and was stopped by the kernel (the top's global route stage beside it held 3.5 GB). So
+this session has no final top, and the routing, LVS and DRC checks were not run.
+
+The ECO session holds the timer with both corners' extracted wires while it routes. The route now runs in a second
+session on the database that the first saves with its guides (8ac9b95); on the same routed database, a buffer put
+in by hand inside an incremental global route kept 7 guides for its new net and 9 for the old one in the saved
+database, which the router of the second session reads. The split stage has not yet run end to end.

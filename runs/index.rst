@@ -387,6 +387,24 @@ the stage reaches them.
      - 0
      - IR 1.03% and 1.15%; clocks fail (259.1 ps slew, 63.7 ps port skew); LVS and DRC not run
      - as the build of cb3c8e9
+   * - Flat timing corrected, measurement database of cb3c8e9 (:doc:`2026-12-26-views-flat-timing`)
+     - ppe_cluster
+     - routed, threshold swaps only, outside make; all eight sessions
+     - flat -90.1 (func SS, into u_engine_3), bare views -34.8, views with margins -77.4
+     - -3,561.2 flat
+     - flat -9.6 at FF (top's own paths); out of the engines flat 29.4, bare views 40.5, views with margins 27.6
+     - 0
+     - not run
+     - as the build of cb3c8e9
+   * - Top ECO stage on a copy of the routed top of c6a3b71 (:doc:`2026-12-26-views-flat-timing`)
+     - ppe_cluster
+     - ECO route stopped by the kernel (45 GB) at 7 violations after 1 h 45 min; no final database
+     - -10.7 after swaps and repair, before its route (1 endpoint)
+     - -10.7
+     - +10.0 at FF before its route (21 hold buffers)
+     - not applicable
+     - 6,662, 2,405, 2,334, 31, 7 router violations by pass
+     - 152 cells placed, 22 added
    * - Revision B engine full sign-off (:doc:`2026-12-26-ports-tree-eco-guides`)
      - ppe_engine_b
      - run 7's database: SIGNOFF PASS, 30 checks

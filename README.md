@@ -32,6 +32,18 @@ FF (1 endpoint), against -56.5 ps and -9.6 ps on the previous build. The ECO sta
 whole top again, now takes the global route stage's layer settings (runs/2026-12-26-ports-tree-eco-guides.rst). No
 routed top of the rebuild has a final database made by make yet, and signoff/pending lists each miss with its figure.
 
+The gap between the engine's timing views and flat timing is explained (runs/2026-12-26-views-flat-timing.rst).
+The flat timing script had dropped the engines' part of every net across their edges, so engine outputs drove no
+wire; it now keeps them and checks all 8,228 boundary nets (cf54fb6). Against the corrected flat timing, the bare views
+were still optimistic, by up to 55 ps for setup into the engines at SS and 11 ps for hold out of them at FF, because
+write_timing_model applies no derate to check arcs, models inputs at an ideal transition and gives each delay arc
+its latest arrival. The views are now computed again with the engine's derates, at stated transition and load
+limits, and with the earliest arrivals at FF and TT (a63de4d, f4c5700, 3f80d5d): hold out of the engines reads 27.6 ps
+through the views against 29.4 ps flat at FF, and into them 3.6 against 14.6 ps. The top is being built again from
+synthesis on these views, with engine outputs over their limit buffered at its global route; its ECO now routes in
+a session of its own, since the ECO session on a copy of the routed top of c6a3b71 reached 7 router violations and
+was stopped by the kernel at 45 GB (8ac9b95).
+
 Revision B is specified (doc/interface.rst, section Revision B) and reviewed (doc/design_review.rst, rows E1 to E5).
 Its RTL changes and tests are patches in eco/. The new cases observe the cluster's ports only (30d8217), and make
 bench-b passes every old and new case on revision B while the new cases fail on revision A (doc/verification.rst).
@@ -78,7 +90,7 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top routed on M2 to M7 with 0 router violations (stamps of cb3c8e9, and again from the global route of c6a3b71 in 2 h 46 min) | runs/2026-12-26-port-wires.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top VDD 1.03%, VSS 1.15% on the measurement database of the rebuild routed at cb3c8e9 (final written outside make; 6.59% on VSS at 42d31ed, before the straps of ff09159) | engine sign-off run; runs/excerpts/ppe_cluster_meas_checks.txt |
 | Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top: setup -1.5 ps at one output port, hold -16.4 ps at FF (38 endpoints) and -61.1 ps in shift at the ring crossing at 42d31ed; routed from ff60f94's global route, func only, the ECO stage's extraction: setup -56.5 ps, hold -9.6 ps at FF; routed from c6a3b71's global route (make, 2026-12-26), before its ECO: setup -29.8 ps (18 endpoints), hold -2.1 ps at FF (1 endpoint) | sign-off runs of both levels; runs/2026-12-26-port-wires.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
-| Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing fails in all eight sessions on the measurement database of the rebuild routed at cb3c8e9 (hold -22.9 ps at FF flat, out of the engines), and the engine views put the engines' outputs 63 to 101 ps later than flat timing does, which hides hold misses (cause not found) | scripts/ and Makefile targets; doc/verification.rst; runs/excerpts/ppe_cluster_meas_flat_timing.txt |
+| Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing (corrected at cf54fb6) fails in all eight sessions on the measurement database of the rebuild routed at cb3c8e9, on that database's own misses (func setup -90.1 ps at SS into an engine, hold -9.6 ps at FF); its boundary check fails on a doubled SPEF as it should; against it the engine views with margins err on the safe side for hold at FF (27.6 against 29.4 ps out of the engines, 3.6 against 14.6 ps into them) | scripts/ and Makefile targets; doc/verification.rst; runs/2026-12-26-views-flat-timing.rst |
 | Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); revision B engine (e0c7413, run 7): SIGNOFF PASS, 30 checks (2026-12-26); top: first full run (42d31ed) fails on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs; on the measurement database of the rebuild routed at cb3c8e9, ir, grid, power, crossings and constrained pass and clocks fails; no final top from make | full sign-off runs; runs/excerpts/ppe_cluster_meas_checks.txt; signoff/pending |
 
 The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
