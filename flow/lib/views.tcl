@@ -22,9 +22,13 @@ if {$stage in {route final}} {
 file mkdir $out/views
 set suffix [string tolower $corner]
 write_timing_model -library_name ${design}_$suffix -cell_name $design $out/views/${design}_$suffix.lib
-# the bare arcs computed again with the block's derates, input transitions and earliest or latest arrivals
-source flow/lib/view_margins.tcl
-view_margins::apply $out/views/${design}_$suffix.lib $corner $out/reports/views_margins_$suffix.txt
+# The bare arcs computed again with the block's derates, input transitions and earliest or latest arrivals, on the
+# routed block. A placed block's views (CI's early check of the top) keep the bare arcs: their clocks are ideal,
+# and there the step did not reproduce the delay arcs (CI at 8ac9b95: 792 of 802, 3.5 to 7.6 ps early).
+if {$stage in {route final}} {
+  source flow/lib/view_margins.tcl
+  view_margins::apply $out/views/${design}_$suffix.lib $corner $out/reports/views_margins_$suffix.txt
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
   write_verilog $out/views/$design.v
