@@ -118,7 +118,12 @@ placement estimates, it buffered 28 outputs and left 4 over the limit, all scan_
 above clears. Delay arcs move to the earliest arrival at FF and TT, where
 hold binds, and to the latest (with the slowest clock) at SS, where setup binds, at the load that the top looks up.
 Before anything changes, the script computes the bare arcs the same way and stops the stage if any check arc differs
-from the written view by more than 0.5 ps, or a delay arc lies more than 2 ps after the latest arrival found.
+from the written view by more than 0.5 ps, or a delay arc lies more than 2 ps after the latest arrival found. On
+the engine's final database every check arc matched within 0.5 ps at each corner, and all but 19 to 20 of the 802
+delay arcs within 2 ps; those lay earlier in the view than the latest arrival found here (most on scan outputs, up to
+30.2 ps on scan_out[9] at SS) and take the arrival found. On the placed engine with ideal clocks, which
+CI's early check of the top uses, 792 delay arcs did not match (the view 3.5 to 7.6 ps later), and CI at 8ac9b95
+stopped there; the margins now apply only to a routed block's views (a24f4b3).
 
 Views against flat timing on the measurement database, func mode (flat figures after the script's fix; views by
 flat_timing.tcl with ENGINE_MODEL=liberty, before and after the margins):
