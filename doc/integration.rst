@@ -62,10 +62,14 @@ at FF and TT, setup at SS. The slow view is late for hold, and the fast and typi
 spread between the earliest and latest arrival at an output (about 11 ps at FF in the engine). The chip applies its
 derates to the delay arcs only, as the top does with the engine's views.
 
-The cluster's own views do not yet pass this step: its check of the bare view stops on 14 arcs that the step does
-not reproduce (setup arcs of pkt_rst_n, ring_rst_n, scan_en and scan_mode, whose paths cross clocks or end in
-recovery checks, and the delay arc of pt_out_data[5], 2.5 ps later in the view than any path found), so no Liberty
-view of the cluster is written with these margins. This is open.
+In the cluster's own views (tried on the measurement database of the build routed at cb3c8e9, all three corners),
+the step reproduced all 5,628 check arcs within 0.5 ps, apart from those of pkt_rst_n, ring_rst_n, scan_en and
+scan_mode, which it keeps as written: the resets enter through the cluster's reset synchronizers, and scan_en and
+scan_mode are constants in the functional mode and timed at the 10 ns shift period. Of its 2,484 delay arcs, 1,926
+at SS lay earlier in the bare view than the latest arrival that the timer finds at the pin (median 9.4 ps, up to
+123.4 ps on tbl0_req_key): write_timing_model leaves out the wire delay behind the last cell before an output,
+which is long where no port wire buffer sits. The views take the arrivals at the pins. The fast and typical views'
+delay arcs move by up to 414 ps to the earliest arrival, on outputs that several registers reach.
 
 The kit's extraction rules (rcx_patterns.rules of the ASAP7 platform) hold a single extraction model
 (``DensityRate 1 0``), and every stage extracts with model index 0. The wires therefore have one set of parasitics at

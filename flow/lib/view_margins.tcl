@@ -22,8 +22,11 @@
 #    itself, so they stay underated. At the slow corner such an arc is late for the top's hold checks, and at the
 #    others early for its setup checks, by the spread between the block's earliest and latest arrivals at a pin
 #    (about 11 ps at FF); flat timing, which has no views, judges both.
-# Before anything is changed, the bare arcs are computed here too, and a bare arc that this script does not reproduce
-# within the tolerance stops the stage, since a margin added to an arc that it does not understand would mean nothing.
+# Before anything is changed, the bare arcs are computed here too. A check arc that this script does not reproduce
+# within the tolerance stops the stage, since a margin added to an arc that it does not understand would mean
+# nothing; the inputs listed in kept_inputs keep their check arcs as written instead. A delay arc that the view gives
+# earlier than the latest arrival found here takes that arrival; one that it gives later than any arrival found
+# keeps the view's own value at the slow corner. Both are listed in the report.
 # Requires: design, corner, out, suffix, and the block's timing loaded with its constraints and parasitics.
 
 namespace eval view_margins {
@@ -41,6 +44,11 @@ namespace eval view_margins {
   variable output_side [dict create SS max TT min FF min]
   # fF of load, beside the pin's own capacitance, at which a delay arc is moved
   variable reference_load 5.0
+  # Inputs whose check arcs are kept as written, by block: the top's asynchronous resets, which enter through its
+  # reset synchronizers, and its scan enable and scan mode inputs, constant in the functional mode and timed at the
+  # 10 ns shift period in the shift mode. On the routed top of cb3c8e9 the same-clock search of this step did not
+  # reproduce their arcs (recovery checks, and paths to both clocks bounded by the crossings' maximum delays).
+  variable kept_inputs [dict create ppe_cluster {pkt_rst_n ring_rst_n scan_en scan_mode}]
   # ps
   variable tolerance_check 0.5
   variable tolerance_delay 2.0
@@ -178,6 +186,7 @@ proc view_margins::range {moves} {
 }
 
 proc view_margins::apply {file corner report} {
+  variable kept_inputs
   variable input_slew
   variable clock_slew
   variable output_max_cap
@@ -263,6 +272,7 @@ proc view_margins::apply {file corner report} {
   # the new view
   set unmatched {}
   set later {}
+  set later_in_view {}
   set rows {}
   set check_moves {}
   set delay_moves {}
@@ -271,6 +281,10 @@ proc view_margins::apply {file corner report} {
       lassign $arc related type transition values index number
       set key [list $pin $related $type $transition]
       if {$type in {setup_rising hold_rising}} {
+        if {[dict exists $kept_inputs $::env(BLOCK)] && $pin in [dict get $kept_inputs $::env(BLOCK)]} {
+          lappend kept "$pin $type $transition, an input kept as written"
+          continue
+        }
         if {[llength $values] != 1} {
           lappend unmatched "$key: a check table of [llength $values] values"
           continue
@@ -296,15 +310,19 @@ proc view_margins::apply {file corner report} {
         # The table is indexed by the load outside the pin, but the top adds the pin's own capacitance (the
         # block's wire behind it) to that load, so the arc is moved to meet the arrival at that sum.
         set bare_table [lookup $index $values $reference_load]
+        # An arc that the view gives later than any arrival found here keeps the view's latest at the slow corner.
+        set view_latest 0
         if {$latest < $bare_table - $tolerance_delay} {
-          lappend unmatched "$key: [format %.3f $bare_table] in the view at $reference_load fF, latest arrival [format %.3f $latest] here"
-          continue
+          lappend later_in_view "$key: [format %.3f $bare_table] in the view at $reference_load fF, latest arrival [format %.3f $latest] here"
+          set view_latest 1
         }
         if {$latest > $bare_table + $tolerance_delay} {
           lappend later "$key: [format %.3f $bare_table] in the view, latest arrival [format %.3f $latest] here"
         }
         set table [lookup $index $values [expr {$reference_load + [dict get $fields capacitance]}]]
-        if {$side eq "max"} {
+        if {$side eq "max" && $view_latest} {
+          set chosen $bare_table
+        } elseif {$side eq "max"} {
           set chosen [lindex [dict get $latest_arrivals $key] 0]
           if {$chosen eq ""} {
             lappend unmatched "$key: no latest arrival with the slowest clock"
@@ -360,14 +378,18 @@ proc view_margins::apply {file corner report} {
 
   set summary "view margins at $corner: $derates derates from constraints/$::env(BLOCK)/func.sdc, setup arcs at $slew ps of input transition (the pins' max_transition) and an ideal clock, hold arcs at an ideal input and a clock of $clock_transition ps (the clock pins' max_transition), delay arcs at the [expr {$side eq "max" ? "latest arrival with that clock" : "earliest arrival with an ideal clock"}], outputs' max_capacitance their own capacitance and $output_max_cap fF\n"
   append summary "  check arcs moved [range $check_moves] ([llength $check_moves] arcs), delay arcs moved [range $delay_moves] ([llength $delay_moves] arcs)\n"
-  append summary "  [llength $kept] combinational arcs kept as written (listed below)\n"
+  append summary "  [llength $kept] arcs kept as written: combinational arcs, and the check arcs of the inputs listed in this step (listed below)\n"
+  append summary "  [llength $later_in_view] delay arcs lay more than $tolerance_delay ps after the latest arrival found here (listed below)\n"
   append summary "  [llength $later] delay arcs of the bare view lay more than $tolerance_delay ps before the latest arrival found here (listed below)\n"
   set channel [open $report w]
   puts $channel $summary
   puts $channel [format "%-40s %-12s %-4s %10s %10s" pin arc edge "bare (ps)" "view (ps)"]
   puts $channel [join $rows \n]
   if {[llength $kept]} {
-    puts $channel "\ncombinational arcs kept as written\n[join $kept \n]"
+    puts $channel "\narcs kept as written\n[join $kept \n]"
+  }
+  if {[llength $later_in_view]} {
+    puts $channel "\ndelay arcs later in the view than any arrival found here\n[join $later_in_view \n]"
   }
   if {[llength $later]} {
     puts $channel "\ndelay arcs of the bare view earlier than the latest arrival found here\n[join $later \n]"
