@@ -67,8 +67,9 @@ the step reproduced all 5,628 check arcs within 0.5 ps, apart from those of pkt_
 scan_mode, which it keeps as written: the resets enter through the cluster's reset synchronizers, and scan_en and
 scan_mode are constants in the functional mode and timed at the 10 ns shift period. Of its 2,484 delay arcs, 1,926
 at SS lay earlier in the bare view than the latest arrival that the timer finds at the pin (median 9.4 ps, up to
-123.4 ps on tbl0_req_key): write_timing_model leaves out the wire delay behind the last cell before an output,
-which is long where no port wire buffer sits. The views take the arrivals at the pins. The fast and typical views'
+123.4 ps on tbl0_req_key). The gap is largest on outputs whose last wire is long, so it reads as the wire behind
+the last cell being left out of the bare arc; that reading was not traced in write_timing_model's code. The views
+take the arrivals at the pins. The fast and typical views'
 delay arcs move by up to 414 ps to the earliest arrival, on outputs that several registers reach.
 
 The kit's extraction rules (rcx_patterns.rules of the ASAP7 platform) hold a single extraction model
