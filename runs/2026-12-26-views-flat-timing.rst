@@ -197,3 +197,19 @@ The ECO session holds the timer with both corners' extracted wires while it rout
 session on the database that the first saves with its guides (8ac9b95); on the same routed database, a buffer put
 in by hand inside an incremental global route kept 7 guides for its new net and 9 for the old one in the saved
 database, which the router of the second session reads. The split stage has not yet run end to end.
+
+The top's own views
+-------------------
+
+The same step ran on the top's views of the measurement database (views.tcl at each corner, outside make). The first
+try stopped on 14 arcs: the setup arcs of pkt_rst_n, ring_rst_n, scan_en and scan_mode, whose paths end in recovery
+checks or reach both clocks under the crossings' maximum delays, and the delay arc of pt_out_data[5], 2.5 ps later in
+the view than any arrival found. Those four inputs now keep their check arcs as written (the resets enter through the
+reset synchronizers; scan_en and scan_mode are constants in the functional mode and timed at the 10 ns shift
+period), and a delay arc that the view gives later than any arrival keeps the view's value at the slow corner
+(0bd6146). The second try wrote all three views: 5,628 check arcs reproduced within 0.5 ps and moved by 13.0 to 84.2
+ps, 44 arcs kept as written (those inputs' and 10 combinational arcs from the resets and scan_mode, each edge), and
+of 2,484 delay arcs, 1,926 at SS lay earlier in the bare view than the timer's arrival at the pin (median 9.4 ps, up
+to 123.4 ps on tbl0_req_key, where the last wire is long). The fast and typical views moved delay arcs by up to
+-413.7 ps to the earliest arrival, on outputs that several registers reach. Those views are of the measurement
+database and are not delivered.
