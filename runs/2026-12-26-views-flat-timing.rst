@@ -213,3 +213,19 @@ of 2,484 delay arcs, 1,926 at SS lay earlier in the bare view than the timer's a
 to 123.4 ps on tbl0_req_key, where the last wire is long). The fast and typical views moved delay arcs by up to
 -413.7 ps to the earliest arrival, on outputs that several registers reach. Those views are of the measurement
 database and are not delivered.
+
+The top built again on the new views
+------------------------------------
+
+make finish started at 18:40 from synthesis on the engine views with margins (3f80d5d; the views regenerated after
+a24f4b3 were byte for byte the same). Synthesis to the clock tree database took 19 minutes. The placement stage's
+first repair found 1,157 slew and 676 capacitance misses on estimates and put in 2,063 buffers; its second found
+254 and 73 and put in 3 buffers in 327 nets. On the placed database (estimates, read outside make) no engine output
+is over its capacitance limit; the slew misses left are the scan enable net, the engines' scan_en pins against their
+new 100 ps limit, and 253 output ports (tbl0_req_key, tbl1_req_key, ring_out_data, scan_out, table tags), which the
+global route stage buffers. (The start before, on views that held each output's whole net to 15 fF, had 28 engine
+outputs over the limit on its clock tree database, which the global route stage's new step buffered in a trial.) The global route stage's first route had no overflow;
+before its repairs it read setup -201.8 ps at SS (372 endpoints) and hold -34.3 ps at FF (391) with global-route
+parasitics, and +1.5 ps and +20.0 ps after its repair on placement parasitics. At landing (about 21:50) it was in
+its hold round on the global routes, which took 1 h 40 min in the build of c6a3b71 for 134 hold buffers; its end
+figures, the engine output buffers it put in and the detailed route are for the next record.
