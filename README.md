@@ -42,7 +42,9 @@ limits, and with the earliest arrivals at FF and TT (a63de4d, f4c5700, 3f80d5d):
 through the views against 29.4 ps flat at FF, and into them 3.6 against 14.6 ps. The top is being built again from
 synthesis on these views, with engine outputs over their limit buffered at its global route; its ECO now routes in
 a session of its own, since the ECO session on a copy of the routed top of c6a3b71 reached 7 router violations and
-was stopped by the kernel at 45 GB (8ac9b95).
+was stopped by the kernel at 45 GB (8ac9b95). That new build of the top (make, started at 18:40 on 2026-12-26 at
+3f80d5d's flow) reached its global route stage's hold round, with no overflow and +1.5 ps setup and +20.0 ps hold on
+placement estimates after its first repair, and was stopped there at landing; it has no routed figures yet.
 
 Revision B is specified (doc/interface.rst, section Revision B) and reviewed (doc/design_review.rst, rows E1 to E5).
 Its RTL changes and tests are patches in eco/. The new cases observe the cluster's ports only (30d8217), and make
@@ -90,7 +92,7 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations; top routed on M2 to M7 with 0 router violations (stamps of cb3c8e9, and again from the global route of c6a3b71 in 2 h 46 min) | runs/2026-12-26-port-wires.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36%; top VDD 1.03%, VSS 1.15% on the measurement database of the rebuild routed at cb3c8e9 (final written outside make; 6.59% on VSS at 42d31ed, before the straps of ff09159) | engine sign-off run; runs/excerpts/ppe_cluster_meas_checks.txt |
 | Setup and hold, extracted, both modes | met at SS and FF | engine met: func setup +12.4 ps, shift setup +5.52 ns, hold +3.5 ps in both modes; top: setup -1.5 ps at one output port, hold -16.4 ps at FF (38 endpoints) and -61.1 ps in shift at the ring crossing at 42d31ed; routed from ff60f94's global route, func only, the ECO stage's extraction: setup -56.5 ps, hold -9.6 ps at FF; routed from c6a3b71's global route (make, 2026-12-26), before its ECO: setup -29.8 ps (18 endpoints), hold -2.1 ps at FF (1 endpoint) | sign-off runs of both levels; runs/2026-12-26-port-wires.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
-| Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing (corrected at cf54fb6) fails in all eight sessions on the measurement database of the rebuild routed at cb3c8e9, on that database's own misses (func setup -90.1 ps at SS into an engine, hold -9.6 ps at FF); its boundary check fails on a doubled SPEF as it should; against it the engine views with margins err on the safe side for hold at FF (27.6 against 29.4 ps out of the engines, 3.6 against 14.6 ps into them) | scripts/ and Makefile targets; doc/verification.rst; runs/2026-12-26-views-flat-timing.rst |
+| Own checks | pass, and fail on a bad input | four-state reset simulation passes (c48e7a8); scan shift passes on the final databases of both levels (42d31ed); floorplan check passes on the engine placed at ea4b09c; flat timing (corrected at cf54fb6) fails in all eight sessions on the measurement database of the rebuild routed at cb3c8e9, on that database's own misses (func setup -90.1 ps at SS into an engine, hold -9.6 ps at FF); its boundary check fails on a doubled SPEF as it should; against it the engine views with margins err on the safe side for hold at FF (27.6 against 29.4 ps out of the engines, 3.6 against 14.6 ps into them) | scripts/ and Makefile targets; doc/verification.rst; runs/2026-12-26-views-flat-timing.rst; runs/excerpts/ppe_cluster_meas_flat_timing_corrected.txt |
 | Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS (28 checks, repeated on 2026-12-25 on the same GDS); revision B engine (e0c7413, run 7): SIGNOFF PASS, 30 checks (2026-12-26); top: first full run (42d31ed) fails on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs; on the measurement database of the rebuild routed at cb3c8e9, ir, grid, power, crossings and constrained pass and clocks fails; no final top from make | full sign-off runs; runs/excerpts/ppe_cluster_meas_checks.txt; signoff/pending |
 
 The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
