@@ -226,6 +226,7 @@ new 100 ps limit, and 253 output ports (tbl0_req_key, tbl1_req_key, ring_out_dat
 global route stage buffers. (The start before, on views that held each output's whole net to 15 fF, had 28 engine
 outputs over the limit on its clock tree database, which the global route stage's new step buffered in a trial.) The global route stage's first route had no overflow;
 before its repairs it read setup -201.8 ps at SS (372 endpoints) and hold -34.3 ps at FF (391) with global-route
-parasitics, and +1.5 ps and +20.0 ps after its repair on placement parasitics. At landing (about 21:50) it was in
-its hold round on the global routes, which took 1 h 40 min in the build of c6a3b71 for 134 hold buffers; its end
-figures, the engine output buffers it put in and the detailed route are for the next record.
+parasitics, and +1.5 ps and +20.0 ps after its repair on placement parasitics. It was still in its hold round on the
+global routes (which took 1 h 40 min in the build of c6a3b71 for 134 hold buffers) when it was stopped by its id at
+22:04, before landing; its end figures, the engine output buffers it would put in and the detailed route were not
+reached, and the stage runs again from the clock tree database.
