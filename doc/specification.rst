@@ -55,8 +55,10 @@ clocked about 300 ps after their clock pins. The table counts the top's cells by
      - Routed, bdd6a0f
      - Global route, ff09159
      - Global route, c6a3b71
+     - Global route, b69c8b2
      - Planned
    * - Logic
+     - 11,248
      - 11,248
      - 11,248
      - 11,248
@@ -65,8 +67,10 @@ clocked about 300 ps after their clock pins. The table counts the top's cells by
      - 6,704
      - 6,704
      - 6,704
+     - 6,704
      - \
    * - Function
+     - 17,952
      - 17,952
      - 17,952
      - 17,952
@@ -75,27 +79,32 @@ clocked about 300 ps after their clock pins. The table counts the top's cells by
      - 13,616
      - 15,959
      - 17,856
-     - 16,000
+     - 26,444
+     - 16,000 (26,000 with the views' 100 ps limit)
    * - Hold cells
      - 4,109
      - 7,070
      - 9,793
+     - 9,123
      - 7,000
    * - Port buffers
      - 1,180
      - 1,185
      - 1,279
+     - 1,524
      - 1,200
    * - Clock tree buffers and other repairs
      - 1,068
      - 499
      - 493
+     - 643
      - 1,000
    * - Total
      - 37,925
      - 42,665
      - 47,373
-     - about 43,000
+     - 55,686
+     - about 43,000 (56,000)
 
 The planned total of the top is therefore about 43,000 cells, and the cluster about 251,000 (8 x 26,000 + 43,000).
 The repeaters follow from the wire lengths. About 1,800 bus bits run up to 600 um along the spine, and the build at
@@ -107,6 +116,14 @@ last wire crosses an engine (94) and repeats its timing rounds to +30 ps of hold
 lost 472 pins to the slew limit and 26 ps of hold against its global routes. Against the 43,914 cells of the global
 route of ff60f94 that adds 1,160 repeaters, 2,205 hold cells and 94 port buffers. The planned total stays at about
 43,000 until a routed top shows which of them it needs.
+
+The global route of b69c8b2 is the first built on the engine views with margins, which give every engine data
+input a transition limit of 100 ps at SS, the transition at which their setup arcs are computed. Of its 26,444
+repeaters, 5,553 drive an engine pin directly, among them 4,068 of the 4,096 header bus pins, and the rest of the
+growth over c6a3b71 (about 3,000) lies on the bus segments ahead of them. With views at that limit the top's
+planned size is therefore about 56,000 cells (43,000, plus one buffer for each of the 5,553 engine pins and about
+3,000 repeaters more on the spine) and the cluster's about 264,000. A higher limit in the views lowers it, at the
+cost of later setup arcs into the engines.
 
 SRAMs, clock gates and synchronizers are used only through their wrappers.
 

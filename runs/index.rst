@@ -423,6 +423,24 @@ the stage reaches them.
      - not recorded
      - 0 router violations; DRC and LVS pass
      - 45.6% utilization, 140 cells added
+   * - Top on the engine views with margins, global route by make at b69c8b2 (:doc:`2026-12-27-cluster-global-route-views`)
+     - ppe_cluster
+     - global route; detailed route started, stopped at landing
+     - +14.4 on the global routes
+     - 0.0
+     - +30.0 at FF
+     - 0
+     - DETAILED_ROUTE_ROW
+     - 7,934.7, 55,686 cells
+   * - Top ECO's second session, on a copy of the routed top of c6a3b71 (:doc:`2026-12-27-cluster-global-route-views`)
+     - ppe_cluster
+     - ECO route stopped by its id in its second pass; the steps after the route run alone
+     - -17.9 (new nets without wires)
+     - -80.5
+     - -3.2 at FF
+     - not applicable
+     - 50,775 router violations after the first pass
+     - 6,228 cells added, 5,604 nets routed again
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

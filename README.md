@@ -43,8 +43,11 @@ through the views against 29.4 ps flat at FF, and into them 3.6 against 14.6 ps.
 synthesis on these views, with engine outputs over their limit buffered at its global route; its ECO now routes in
 a session of its own, since the ECO session on a copy of the routed top of c6a3b71 reached 7 router violations and
 was stopped by the kernel at 45 GB (8ac9b95). That new build of the top (make, started at 18:40 on 2026-12-26 at
-3f80d5d's flow) reached its global route stage's hold round, with no overflow and +1.5 ps setup and +20.0 ps hold on
-placement estimates after its first repair, and was stopped there at landing; it has no routed figures yet.
+3f80d5d's flow and resumed at b69c8b2 with the same stage scripts) ended its global route stage at 02:22 on
+2026-12-27 with no overflow, setup +14.4 ps at SS and hold +30.0 ps at FF on the global routes, 14 pins over the slew
+limit and 2 over capacitance, and 55,686 cells, 5,553 of them buffers in front of engine pins for the views' 100 ps
+transition limit (runs/2026-12-27-cluster-global-route-views.rst). Its detailed route was started and then stopped by
+its id at landing, so it has no routed figures yet.
 
 Revision B is specified (doc/interface.rst, section Revision B) and reviewed (doc/design_review.rst, rows E1 to E5).
 Its RTL changes and tests are patches in eco/. The new cases observe the cluster's ports only (30d8217), and make
@@ -74,14 +77,14 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 |---|---|---|---|
 | Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +12.4 ps | full sign-off runs of the engine built at ea4b09c; runs/2026-12-24-engine-signoff-budget.rst |
 | Hold at FF, engine | met after extraction | sign-off +3.5 ps in both modes | same run |
-| Packet clock at SS, top | 1.120 ns, met after extraction | sign-off -1.5 ps at one output port (tbl1_req_key[16]) at 42d31ed; the rebuild routed at cb3c8e9 and extracted by its ECO stage, -56.5 ps before the ECO (41 endpoints); the global route of c6a3b71 +4.1 ps on the global routes and -29.8 ps (18 endpoints) routed and extracted before its ECO | full sign-off run of the top built at 42d31ed; runs/2026-12-26-port-wires.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
+| Packet clock at SS, top | 1.120 ns, met after extraction | sign-off -1.5 ps at one output port (tbl1_req_key[16]) at 42d31ed; the rebuild routed at cb3c8e9 and extracted by its ECO stage, -56.5 ps before the ECO (41 endpoints); the global route of c6a3b71 +4.1 ps on the global routes and -29.8 ps (18 endpoints) routed and extracted before its ECO; the global route of b69c8b2, on the engine views with margins, +14.4 ps on the global routes | full sign-off run of the top built at 42d31ed; runs/2026-12-26-port-wires.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
 | Issue select reserve | at least 200 ps | 239.3 ps on the final database (300.7 ps placed); revision B keeps 115.0 ps after ECO 1 on its final database (e0c7413, run 7); the 200 ps reserve is revision A's | scripts/reserve_slack.tcl with RESERVE_STAGE=final on the engine built at ea4b09c, run on 2026-12-25 |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
 | Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run, engine run at ea4b09c, and in CI |
 | Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.41, 2.87, 2.50 cycles at 3, 4, 5) | runs/2026-12-23-sizing.rst |
 | Cells per engine | about 26,000 | 25,933 routed | engine built at ea4b09c |
-| Top cells | about 18,000 of function; about 43,000 with repeaters and hold cells (corrected plan) | function 17,952; 37,925 routed at 42d31ed; 43,914 routed at cb3c8e9 before its ECO; 47,373 at the global route of c6a3b71 (1,160 more repeaters, 2,205 more hold cells, 94 port wire buffers) | scripts/cell_classes.tcl; the specification's count by class |
-| Cells in total | about 226,000 | 245,389 (8 x 25,933 + 37,925, both routed) | the engine and top builds above |
+| Top cells | about 18,000 of function; about 43,000 with repeaters and hold cells (corrected plan) | function 17,952; 37,925 routed at 42d31ed; 43,914 routed at cb3c8e9 before its ECO; 47,373 at the global route of c6a3b71 (1,160 more repeaters, 2,205 more hold cells, 94 port wire buffers); 55,686 at the global route of b69c8b2 (26,444 repeaters, 5,553 of them in front of engine pins for the views' 100 ps limit; 9,123 hold cells), against about 56,000 planned with views at that limit | scripts/cell_classes.tcl; the specification's count by class; runs/2026-12-27-cluster-global-route-views.rst |
+| Cells in total | about 226,000 | 245,389 (8 x 25,933 + 37,925, both routed); 263,150 with the top at the global route of b69c8b2 | the engine and top builds above |
 | SRAM macros | 24 | 24 (3 an engine) | synthesis |
 | Engine utilization | 46% on the routed database | 45.6% | engine sign-off run |
 | Channels between engines | at most 12 um | 10.368 um | cluster floorplan |
