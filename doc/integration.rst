@@ -85,7 +85,8 @@ Hand-off folder
 ---------------
 
 ``make handoff`` runs both levels of revision A through their final stages and writes their abstract and timing
-views from the final databases. ``make handoff-collect`` then gathers the views of every level in HANDOFF_LEVELS
+views from the final databases, and then builds revision B's levels by their ECO stages on those databases.
+``make handoff-collect`` then gathers the views of every level in HANDOFF_LEVELS
 (ppe_engine, ppe_cluster, ppe_engine_b and ppe_cluster_b) in build/handoff, one folder for each level, with every file
 named after its level. Revision B's levels are built under build/ppe_engine_b and build/ppe_cluster_b by their ECO
 stages. The collection stops, and writes nothing, when a level lacks one of its files, when its views were not
@@ -347,7 +348,8 @@ buffer must not offer headers until the programs are loaded. The load then runs 
    changes that word. IMEM_ADDR increments after each word that is sent.
 #. Write ENGINE_ENABLE with the engines that take headers.
 
-hdr_ready is low while a program word waits or is sent. The register map is given in the Interface and programming
+Ahead of a header's first beat, hdr_ready is low while a program word waits or is sent. Ahead of its second beat
+it stays high, so a program word never splits a header. The register map is given in the Interface and programming
 model chapter, section Registers.
 
 Table
@@ -441,11 +443,14 @@ Revisions
        limit, so revision B behaves as revision A until the register is written. In revision A the address is reserved, reads 0 and ignores writes with status 0.
 
 Software that never writes DISPATCH_LIMIT, or writes 0 to it, runs unchanged on both revisions. The timing models of
-the two revisions differ and must be taken from the revision's own folder.
+the two revisions differ and must be taken from the revision's own folder. Revision B keeps revision A's design and
+cell names (ppe_engine and ppe_cluster) in its LEF, Liberty, netlist and GDS, so one chip library can hold only one
+revision at a time. ECO 2 awaits the customer's approval of its latency, and revision B is delivered with it in
+place.
 
 Status
 ------
 
-The engine's final database has passed its sign-off. The cluster's has not, and its misses are listed in the
-sign-off's pending list. The revision B levels are not built, so ``make handoff`` with the default levels stops at
-their missing files.
+The engine's final database has passed its sign-off, and so has revision B's engine, built by its ECO stage. The
+cluster's has not, and its misses are listed in the sign-off's pending list. Revision B's cluster is not built yet,
+since its ECO runs on revision A's final cluster, so ``make handoff-collect`` alone stops at its missing files.

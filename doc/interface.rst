@@ -377,11 +377,12 @@ values after a word is sent, and IMEM_ADDR shows its increment once the word has
        Revision B: bits 5:0, the queued-header limit of the dispatcher. 0 disables it (see Revision B).
 
 A program word is sent on the header bus in a cycle between headers, never between the two beats of one header, and
-hdr_ready is low while it waits and while it is sent. The word uses IMEM_DATA0 to IMEM_DATA3, IMEM_ADDR and IMEM_MASK
-as they are when it goes out, so a write to any of them while a word waits changes that word. A write to IMEM_ADDR
-wins over the increment in the same cycle. HEADER_COUNT counts a header when its first beat is sent to an engine. Software loads a program only into engines that are disabled and hold
-no headers, or rewrites words with their old values; an engine whose program changes while it parses gives undefined
-results for the packets it holds, but still ends each of them (see the step limit).
+hdr_ready is low ahead of a header's first beat while it waits and while it is sent. The word uses IMEM_DATA0 to
+IMEM_DATA3, IMEM_ADDR and IMEM_MASK as they are when it goes out, so a write to any of them while a word waits changes
+that word. A write to IMEM_ADDR wins over the increment in the same cycle. HEADER_COUNT counts a header when its first
+beat is sent to an engine. Software loads a program only into engines that are disabled and hold no headers, or
+rewrites words with their old values; an engine whose program changes while it parses gives undefined results for the
+packets it holds, but still ends each of them (see the step limit).
 
 Instruction set
 ---------------
