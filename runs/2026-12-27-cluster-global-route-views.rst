@@ -142,10 +142,45 @@ routed database that was repaired against the same views. This build's is.
 Detailed route
 --------------
 
-DETAILED_ROUTE_PLACEHOLDER
+The detailed route started at 02:22 at 12 threads and was stopped by its id at 04:08, 70% into its second pass,
+before landing. Its first pass, at 48 min 46 s and a peak of 23.3 GB, ended with about as many violations as the
+route of c6a3b71, although the top now has 8,313 more cells.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 20536.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    306      0    420      0    169      0     38      0
+   EOL                  0    592      0    209      0    292      0     24      0     16      0      0
+   Metal Spacing       14    770      0   1250      0   1101      0    101      0     44      0     14
+   Recheck             18   1574      0   1219      0   1183      0    472      0    206      0     18
+   Short                0   1451     50    505     20   1405     68    549     62    609     26     15
+   eolKeepOut           0   3396      0    709      0   1400      0    153      0     66      0      0
+   ...
+       Completing 70% with 7413 violations.
+       elapsed time = 00:52:23, memory = 24203.11 (MB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route
+     - c6a3b71
+     - this build
+   * - First pass violations
+     - 20,739
+     - 20,536
+   * - First pass time
+     - 47 min 2 s
+     - 48 min 46 s
+   * - Second pass at 70%
+     - 7,357 after 43 min
+     - 7,413 after 52 min
+   * - Whole route
+     - 2 h 46 min, 0 violations
+     - stopped in the second pass
 
 Not run
 -------
 
-The route stage, the ECO, final, views and sign-off of this build, flat timing, scan shift, four-state simulation,
+The rest of the detailed route, the route stage, the ECO, final, views and sign-off of this build, flat timing, scan shift, four-state simulation,
 DRC and LVS of any rebuilt top, and make handoff.

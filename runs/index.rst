@@ -430,7 +430,7 @@ the stage reaches them.
      - 0.0
      - +30.0 at FF
      - 0
-     - DETAILED_ROUTE_ROW
+     - detailed route's first pass 20,536 router violations, stopped in the second pass at 7,413
      - 7,934.7, 55,686 cells
    * - Top ECO's second session, on a copy of the routed top of c6a3b71 (:doc:`2026-12-27-cluster-global-route-views`)
      - ppe_cluster

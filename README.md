@@ -47,7 +47,8 @@ was stopped by the kernel at 45 GB (8ac9b95). That new build of the top (make, s
 2026-12-27 with no overflow, setup +14.4 ps at SS and hold +30.0 ps at FF on the global routes, 14 pins over the slew
 limit and 2 over capacitance, and 55,686 cells, 5,553 of them buffers in front of engine pins for the views' 100 ps
 transition limit (runs/2026-12-27-cluster-global-route-views.rst). Its detailed route was started and then stopped by
-its id at landing, so it has no routed figures yet.
+its id at landing, 70% into its second pass (first pass 20,536 violations in 48 min, as many as the route of
+c6a3b71), so it has no routed figures yet.
 
 Revision B is specified (doc/interface.rst, section Revision B) and reviewed (doc/design_review.rst, rows E1 to E5).
 Its RTL changes and tests are patches in eco/. The new cases observe the cluster's ports only (30d8217), and make
