@@ -64,8 +64,8 @@ derates to the delay arcs only, as the top does with the engine's views.
 
 In the cluster's own views (tried on the measurement database of the build routed at cb3c8e9, all three corners),
 the step reproduced all 5,628 check arcs within 0.5 ps, apart from those of pkt_rst_n, ring_rst_n, scan_en and
-scan_mode, which it keeps as written: the resets enter through the cluster's reset synchronizers, and scan_en and
-scan_mode are constants in the functional mode and timed at the 10 ns shift period. Of its 2,484 delay arcs, 1,926
+scan_mode, which it keeps as written: the resets enter through the cluster's reset synchronizers, scan_en is a
+constant in the functional mode and timed at the 10 ns shift period, and scan_mode is a constant in both modes. Of its 2,484 delay arcs, 1,926
 at SS lay earlier in the bare view than the latest arrival that the timer finds at the pin (median 9.4 ps, up to
 123.4 ps on tbl0_req_key). The gap is largest on outputs whose last wire is long, so it reads as the wire behind
 the last cell being left out of the bare arc; that reading was not traced in write_timing_model's code. The views
@@ -379,8 +379,9 @@ Scan
 
 The cluster has 89 chains (scan_in[88:0], scan_out[88:0]), nine of the top and ten in each engine, with at most 800
 flops each. Chains 0 to 7 hold the top's pkt_clk flops and chain 8 its ring_clk flops. Each chain holds the flops of
-one clock and inverts, because the ASAP7 scan flop has only an inverted output. In the shift mode scan_en and scan_mode
-are 1, both clocks run at 100 MHz and every scan port has a 4 ns budget. In the func mode both are 0. The chain
+one clock and inverts, because the ASAP7 scan flop has only an inverted output. In the shift mode scan_mode is 1, both
+clocks run at 100 MHz and every scan port has a 4 ns budget, scan_en included, which is timed against both clocks.
+In the func mode both are 0. The chain
 numbering is given in the Interface and programming model chapter, section Cluster ports.
 
 Power

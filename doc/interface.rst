@@ -610,8 +610,9 @@ Shared resources
 Scan
 ----
 
-In the shift mode, scan_mode and scan_en are 1, both clocks run at 100 MHz and each chain shifts one bit a cycle from
-scan_in to scan_out. The chains are built from ASAP7 scan flops, whose output is inverted, so a bit may leave a chain
+In the shift mode, scan_mode is 1, both clocks run at 100 MHz and each chain shifts one bit a cycle from scan_in to
+scan_out while scan_en is 1. scan_en falls before the capture edge and rises before the first shift edge, each within
+the 4 ns budget that the Cluster ports table gives it. The chains are built from ASAP7 scan flops, whose output is inverted, so a bit may leave a chain
 inverted. The synchronizer stages are not on any chain. scan_mode bypasses both reset synchronizers so that the tester
 drives the resets, and every clock gate is open while scan_en is high.
 

@@ -171,8 +171,11 @@ Setup is met at SS (0.63 V, 100 C) and hold at FF, both with extracted parasitic
 only at the typical corner. They are used at every corner with a 10% derate, and every figure that rests on them is an
 estimate.
 
-In the func mode scan_en and scan_mode are held at 0. In the shift mode both are held at 1 by case analysis and both
-clocks run at 100 MHz.
+In the func mode scan_en and scan_mode are held at 0. In the shift mode scan_mode is held at 1 by case analysis and
+both clocks run at 100 MHz. scan_en is timed there against both clocks, with its port's 4 ns input delay and minimum
+of 0, because it must reach every scan flop and clock gate after the last shift edge and again before the first shift
+edge after capture. The flow repairs its hold as the shift mode sees it, in every stage, and leaves its setup, which
+has the 10 ns cycle, to the shift mode's timing.
 
 The top's pkt_clk tree has two parts below a short trunk from the clock pin. The engines' registers lie about 207 ps
 behind their clock pin (the engine's timing view), so the eight engine pins take the clock from a branch of their

@@ -12,9 +12,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# shift mode holds the scan enable and the scan mode high for the whole pattern load,
-# so the tester drives the resets around their synchronizers
-set_case_analysis 1 [get_ports scan_en]
+# the scan mode is high for the whole test, so the tester drives the resets around their synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads
@@ -49,6 +47,14 @@ set_input_delay {*}$pkt -max 4000 $pkt_inputs
 set_input_delay {*}$pkt -min 0 $pkt_inputs
 set_output_delay {*}$pkt -max 4000 $pkt_outputs
 set_output_delay {*}$pkt -min 0 $pkt_outputs
+
+# scan enable
+# The scan enable falls before the capture edge and rises before the first shift edge, at every scan flop and clock
+# gate of both clocks, so it is timed against each of them.
+set_input_delay {*}$pkt -max 4000 [get_ports scan_en]
+set_input_delay {*}$pkt -min 0 [get_ports scan_en]
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 
 # ring clock ports
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_node_id[*] ring_rst_n scan_in[8]}]

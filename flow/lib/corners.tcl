@@ -27,11 +27,18 @@ proc read_built_constraints {mode} {
   }
 }
 
-# Repair leaves the scan enable free, so that hold is repaired on the shift paths too. Its own paths are timed
-# only in the shift mode, at 10 ns.
+# Repair leaves the scan enable free, so that hold is repaired on the shift paths too. The scan enable's own setup
+# has the shift mode's 10 ns cycle and is timed there only. Its hold does not depend on the period, so repair sees
+# the shift mode's minimum of 0 at each clock's mean arrival.
 proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set scan_en [get_ports scan_en]
+  unset_case_analysis $scan_en
+  set_false_path -setup -from $scan_en
+  set add {}
+  foreach clock [all_clocks] {
+    set_input_delay {*}[at_mean_arrival [get_name $clock]] -min 0 {*}$add $scan_en
+    set add -add_delay
+  }
 }
 
 proc corner_report {stage} {
