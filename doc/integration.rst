@@ -55,7 +55,7 @@ The timing views are rewritten after write_timing_model (flow/lib/view_margins.t
 runs/2026-12-26-views-flat-timing.rst). Their check arcs carry the level's own derates, setup arcs at the largest
 input transition that the view allows and an ideal clock, hold arcs at an ideal input transition and the clock pin at
 its largest transition. Their delay arcs give the earliest arrival at FF and TT and the latest at SS, at the load that
-the chip looks up. Each data input states its transition limit as max_transition (100, 80 and 65 ps at SS, TT and
+the chip looks up. Each data input states its transition limit as max_transition (200, 160 and 130 ps at SS, TT and
 FF), each clock pin 40, 30 and 25 ps, and each output max_capacitance of its own capacitance and 15 fF. A chip that
 keeps to these limits times the level on the safe side of flat timing for the check that binds at each corner: hold
 at FF and TT, setup at SS. The slow view is late for hold, and the fast and typical views early for setup, by the

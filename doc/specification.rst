@@ -122,8 +122,11 @@ input a transition limit of 100 ps at SS, the transition at which their setup ar
 repeaters, 5,553 drive an engine pin directly, among them 4,068 of the 4,096 header bus pins, and the rest of the
 growth over c6a3b71 (about 3,000) lies on the bus segments ahead of them. With views at that limit the top's
 planned size is therefore about 56,000 cells (43,000, plus one buffer for each of the 5,553 engine pins and about
-3,000 repeaters more on the spine) and the cluster's about 264,000. A higher limit in the views lowers it, at the
-cost of later setup arcs into the engines.
+3,000 repeaters more on the spine) and the cluster's about 264,000. The views now state 200 ps at SS (160 and 130 ps
+at TT and FF). A view written at 200 ps from the engine's final database moves every setup arc into the engine 16.3
+to 17.9 ps later at SS (runs/2026-12-27-cluster-global-route-views.rst), against 31 to 67 ps for the buffer at a pin that the higher limit spares (16 pins sampled), so
+most of the 5,553 buffers at the engine pins are expected to go. The planned size stays at about 56,000 until the top
+built on these views is counted.
 
 SRAMs, clock gates and synchronizers are used only through their wrappers.
 

@@ -31,7 +31,9 @@
 
 namespace eval view_margins {
   # ps; the data inputs' largest transition at each corner, stated in the view as max_transition
-  variable input_slew [dict create SS 100.0 TT 80.0 FF 65.0]
+  # At 100 ps the top put a buffer in front of nearly every header bus pin (4,068 of 4,096), each 31 to 67 ps of
+  # delay, while 200 ps moves the setup arcs only 16 to 18 ps later at SS.
+  variable input_slew [dict create SS 200.0 TT 160.0 FF 130.0]
   # ps; the clock pins' largest transition, stated as max_transition; the block's clock is latest at it
   variable clock_slew [dict create SS 40.0 TT 30.0 FF 25.0]
   # fF; the outputs' largest load outside the pin. A view lumps the load that it drives, while the top's wire
