@@ -93,8 +93,8 @@ Ring reset alone
 ring_out_valid is low from the edge at which ring_rst_n falls. Messages that arrive in the first four ring_clk edges
 after ring_rst_n rises, while the node is still in reset behind its synchronizer and retiming flops, are lost and not
 forwarded; the node takes messages from the fifth edge on. The ring node drops any message it holds, any reply it
-is waiting to send and its side of an access in flight. A write in flight may or may not take effect, and its reply
-is lost. Packet traffic is not disturbed.
+is waiting to send, any request it keeps and its side of an access in flight. A kept request is never performed. A
+write in flight may or may not take effect, and its reply is lost. Packet traffic is not disturbed.
 
 Both resets
 ~~~~~~~~~~~
@@ -287,16 +287,29 @@ addressed to it from ring_in to ring_out with one cycle of delay.
    * - 31:0
      - Write data, or read data in a reply (zero in a write reply and in every reply whose status is not done)
 
-A request whose node field equals ring_node_id is taken off the ring. If the node is idle, the access starts and a
-reply follows when it completes. If the node is busy, because an access is in progress or a reply is waiting to be
-sent, the request is answered at once with the busy status in the ring slot that it occupied, and the access is not
-made. The sender then retries.
-
-A reply waits in the node until a ring cycle in which no message is forwarded, and is then sent in that cycle's slot.
-Forwarded messages go first. A reply carries the address of its request.
+A request whose node field equals ring_node_id is taken off the ring, and the node makes one access at a time. If the
+node is idle, the access starts in the cycle of the request. A reply waits in the node until a ring cycle with no
+message to forward, which is an empty slot or the slot of a request to this node, and is sent in that slot. Forwarded
+messages go first. A request whose slot the reply takes is kept by the node and starts as the next access once the
+handshake is idle. Any other request that finds the node busy, with an access in progress, a request kept, a reply
+waiting or the handshake not yet idle, is answered at once with the busy status in its own slot, and the access is
+not made. The sender then retries. A reply carries the address of its request.
 
 An access crosses into the packet domain through one request and acknowledge handshake, with three pkt_clk stages in
-and two ring_clk stages back. One access takes about six ring_clk cycles from request to reply.
+and two ring_clk stages back. The handshake is idle when the request is low and the acknowledge seen through those two
+stages is low. Cycles here are ring_clk cycles, counted so that a message on ring_in in cycle c is forwarded on
+ring_out in cycle c + 1, and they hold with pkt_clk at its func frequency. An access that starts in cycle s can reply
+in the slot of cycle s + 4, which puts the reply on ring_out in cycle s + 5, and its handshake is idle from cycle
+s + 6. A request on ring_in in cycle c that finds the node idle starts in cycle c and is answered on ring_out in
+cycle c + 5. A request kept in cycle c starts in cycle c + 1 or c + 2, once the handshake of the access before it is
+idle, and is answered by cycle c + 7. These bounds hold whatever requests to this node arrive, in any number and in
+any slot. Each message forwarded while a reply waits adds one cycle to them. An access that meets a packet reset
+replies earlier, with the error status (see Packet reset alone).
+
+The node is idle again after a reply unless the reply took the slot of a request, which is then the next access. When
+the reply leaves at its earliest, on ring_out in cycle s + 5, a request on ring_in in that same cycle is answered busy,
+and requests are taken from cycle s + 6. A reply that waited behind forwarded messages is on ring_out in cycle s + 6 or
+later, when the handshake is already idle, so a request on ring_in in the reply's cycle is taken.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -602,10 +615,14 @@ Shared resources
    * - Ring access during traffic
      - Register writes take effect in the cycle the access is performed. Writes to ENGINE_ENABLE apply to the next
        header whose first beat is accepted; program words wait for a gap between headers.
-   * - Ring request while the node is busy
+   * - Ring request while a reply waits
+     - The reply is sent in the slot of the request, and the request is kept as the next access. It is answered
+       within the bound given under Ring.
+   * - Ring request while the node is busy and no reply waits
      - Answered at once with the busy status, in the slot of the request.
    * - Reply ready while a message is forwarded
-     - The forwarded message goes first, the reply waits.
+     - The forwarded message goes first, the reply waits for the first slot that is empty or holds a request to the
+       node.
 
 Scan
 ----

@@ -232,9 +232,13 @@ Cluster units
        spine, and returns each response to the engine and context named by its tag.
    * - ppe_ring_node
      - Ring stop on ring_clk. Takes the requests addressed to ring_node_id, performs one register access at a time
-       through a request and acknowledge handshake into the packet domain, and forwards all other messages. A request
-       that arrives while the node is busy is answered at once with the busy status, and a reply waits for a ring
-       cycle with nothing to forward.
+       through a request and acknowledge handshake into the packet domain, and forwards all other messages, which go
+       ahead of a waiting reply. A reply leaves in the first slot with nothing to forward. When that is the slot of a
+       request to this node, the request is kept in the access registers and started once the handshake is idle.
+       Any other request that arrives while the node is busy is answered at once with the busy status. A request
+       that the node takes is answered within seven ring_clk cycles, and one more for each message forwarded while
+       its reply waits, whatever requests arrive. The cycles are counted in the Interface and programming model
+       chapter, section Ring.
    * - ppe_passthru
      - Three register stages from pt_in_* to pt_out_*, at the west edge, mid-spine and the east edge, with no reset
        and no enable.

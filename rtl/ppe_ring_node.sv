@@ -25,6 +25,8 @@ module ppe_ring_node
   logic [REG_ADDR_BITS-1:0] in_addr;
   logic                     is_request;
   logic                     busy;
+  logic                     take;
+  logic                     defer;
   logic                     start;
   logic                     busy_reply;
   logic                     forward;
@@ -44,6 +46,7 @@ module ppe_ring_node
   logic [REG_DATA_BITS-1:0] access_wdata;
   logic                     access_read;
   logic                     reply_valid;
+  logic                     deferred;
   logic [1:0]               reply_status;
   logic [REG_DATA_BITS-1:0] reply_data;
   logic                     access_clk;
@@ -65,12 +68,16 @@ module ppe_ring_node
   assign is_request = ring_in_valid && (in_kind == RING_WRITE || in_kind == RING_READ) && in_node == ring_node_id;
   assign forward = ring_in_valid & ~is_request;
 
-  // A request that finds the node busy is answered in its own slot. A waiting reply takes the
-  // first empty slot, so forwarded traffic always goes first.
-  assign busy = request | reply_valid | ack_sync;
-  assign start = is_request & ~busy;
-  assign busy_reply = is_request & busy;
-  assign send_reply = reply_valid & ~ring_in_valid;
+  // A waiting reply leaves in the first slot with nothing to forward, which can be the slot of a
+  // request to this node. That request is kept in the access registers and starts once the handshake
+  // is idle. The registers may load while the acknowledge is still returning, because the packet side
+  // acts only on a rising request.
+  assign busy = request | reply_valid | deferred | ack_sync;
+  assign take = is_request & ~busy;
+  assign defer = is_request & reply_valid;
+  assign busy_reply = is_request & busy & ~reply_valid;
+  assign send_reply = reply_valid & ~forward;
+  assign start = take | (deferred & ~ack_sync);
 
   assign busy_message = {RING_REPLY, ring_node_id, STATUS_BUSY, 10'b0, in_addr, 32'b0};
   assign reply_message = {RING_REPLY, ring_node_id, reply_status, 10'b0, access_addr, reply_data};
@@ -96,7 +103,7 @@ module ppe_ring_node
   // access held for the packet side while the request is up
   ppe_clock_gate u_access_gate (
     .clk        (ring_clk),
-    .enable     (start | ~ring_reset_n),
+    .enable     (take | defer | ~ring_reset_n),
     .test_enable(test_enable),
     .gated_clk  (access_clk)
   );
@@ -139,6 +146,7 @@ module ppe_ring_node
     if (!ring_reset_n) begin
       request <= 1'b0;
       reply_valid <= 1'b0;
+      deferred <= 1'b0;
       reply_status <= STATUS_DONE;
     end else begin
       if (start & ~pkt_down) begin
@@ -150,6 +158,11 @@ module ppe_ring_node
         reply_valid <= 1'b1;
       end else if (send_reply) begin
         reply_valid <= 1'b0;
+      end
+      if (defer) begin
+        deferred <= 1'b1;
+      end else if (start) begin
+        deferred <= 1'b0;
       end
       if (complete_error) begin
         reply_status <= STATUS_ERROR;
@@ -246,6 +259,8 @@ module ppe_ring_node
   end
 
   assert property (@(posedge ring_clk) disable iff (!ring_reset_n || !reset_seen) !(reply_load && reply_valid));
+  assert property (@(posedge ring_clk) disable iff (!ring_reset_n || !reset_seen)
+                   $onehot0({request, reply_valid, deferred}));
 `endif
 
 endmodule
