@@ -312,7 +312,7 @@ frequencies.
    * - pkt_rst_n
      - 16
      - 8
-     - hdr_ready high at the ninth pkt_clk edge at the earliest
+     - hdr_ready first high at the ninth pkt_clk edge
    * - ring_rst_n
      - 8
      - 8
@@ -344,9 +344,12 @@ buffer must not offer headers until the programs are loaded. The load then runs 
 #. Write IMEM_MASK with the engines that take the program, and IMEM_ADDR with the first instruction address.
 #. For each 128-bit word, write IMEM_DATA0, IMEM_DATA1 and IMEM_DATA2, then IMEM_DATA3, which sends the word. Bits
    127:75 of a word are written as zero.
-#. Before the next word's first write, read STATUS until bit 0 is 0. A write to any IMEM register while a word waits
-   changes that word. IMEM_ADDR increments after each word that is sent.
+#. Before the next word's first write, read STATUS until bit 0 is 0. A write to an IMEM register before then can
+   change the word that waits. IMEM_ADDR increments after each word that is sent.
 #. Write ENGINE_ENABLE with the engines that take headers.
+
+A packet reset during a load clears the registers and drops a program word that has not gone out. Software then starts
+again from the first step and sends again every word whose STATUS bit 0 it has not seen clear.
 
 Ahead of a header's first beat, hdr_ready is low while a program word waits or is sent. Ahead of its second beat
 it stays high, so a program word never splits a header. The register map is given in the Interface and programming
@@ -362,17 +365,18 @@ The table is outside the cluster and must behave as follows.
   It sends no credit pulses at reset, because the cluster's credit counters start at 32.
 * It returns each response on the port that carried the request, with the request's tag ({engine[2:0],
   context[2:0]}), in any order.
-* The reference workload assumes a latency of 20 to 40 cycles. A longer latency is handled correctly but lowers the
-  throughput.
+* It may answer with any latency of one cycle or more. The reference workload assumes 20 to 40 cycles, and a longer
+  latency lowers the throughput.
 
 Ingress buffer
 --------------
 
 The ingress buffer sends each header as two beats on the hdr_* valid and ready stream, the first with hdr_last low and
 the second with hdr_last high, and holds a beat while hdr_ready is low. hdr_side is read from the first beat. Frames
-shorter than 128 bytes are padded by the buffer. hdr_ready is registered and can fall in any cycle. The buffer need not
-share the packet reset. A second beat that it offers after a packet reset is discarded and counted in DROP_COUNT, and
-the header stream realigns on the next first beat.
+shorter than 128 bytes are padded by the buffer. Ahead of a first beat hdr_ready is low only in the cases listed in the
+Interface and programming model chapter, section Header stream. The buffer need not share the packet reset. A second
+beat that it offers after a packet reset is discarded and counted in DROP_COUNT, and the header stream realigns on the
+next first beat.
 
 Scan
 ----

@@ -68,13 +68,14 @@ left reset.
 
 A packet reset clears the dispatcher, the order queue, the collector and its output buffer, the table arbiter, the
 configuration registers, the packet side of the ring crossing and every engine except the instruction memories, whose
-contents are kept. Headers, results and lookups in flight are lost. The table ports' credit counters return to 32 with
+contents are kept. Headers, results and lookups in flight are lost, and so is a program word that has not gone out,
+although its write of IMEM_DATA3 was answered with status 0. The table ports' credit counters return to 32 with
 no credit pulses, and credit pulses and responses that arrive while the packet domain is in reset are ignored. The
 table is expected to share the packet reset and to discard every request issued before it. A response that names a
 context with no outstanding lookup is dropped.
 
-The packet domain leaves reset together, at the seventh pkt_clk rising edge after pkt_rst_n rises, and hdr_ready
-can first be high one register later (at the ninth edge in this design). No earlier edge may show it high.
+hdr_ready is low at the first eight pkt_clk rising edges after pkt_rst_n rises and high at the ninth, where a first
+beat can be taken.
 
 The ingress buffer is not assumed to be reset. If it offers the second beat of a header after the reset, that beat is
 discarded (see Header stream).
@@ -83,9 +84,10 @@ A ring access whose packet side is in reset completes on the ring with the error
 reached the ring side before the reset completes normally, with its read data intact, because the read-data hold
 register has no reset and is not loaded while the packet domain is in reset. So a read that completes with status 0
 carries the value from before the reset, and a write that completes with status 0 reads back as the reset value
-afterwards. A write that completes with the error status may or may not have taken effect. Because the ring side sees
-the packet reset through its own synchronizer, an access that arrives within about five ring_clk edges after
-pkt_rst_n rises may still answer with the error status.
+afterwards. A write that completes with the error status may or may not have taken effect. Because the ring side
+sees the release through two ring_clk synchronizer stages, an access that arrives at one of the first three ring_clk
+edges after pkt_rst_n rises may still answer with the error status at the nominal frequencies. From the fourth edge on
+it is performed.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -199,11 +201,11 @@ Header stream
 
 A header is 128 bytes in two beats. The first beat carries bytes 0 to 63 and has hdr_last low, the second carries
 bytes 64 to 127 and has hdr_last high. hdr_side is taken from the first beat and ignored on the second. While
-hdr_valid is high and hdr_ready is low, the source holds the beat. hdr_ready is registered and can fall at any time.
+hdr_valid is high and hdr_ready is low, the source holds the beat.
 
 hdr_ready is low in reset. Ahead of a first beat it is also low while no enabled engine has a free slot, while a
-program word waits or is sent, and for one cycle after a write to ENGINE_ENABLE or IMEM_DATA3. Ahead of a second beat
-it is high outside reset, so that a waiting program word cannot hold up the header it would split.
+program word waits or is sent, and for one cycle after a write to ENGINE_ENABLE or IMEM_DATA3. Outside these cases it
+is high, also ahead of a second beat, so that a waiting program word cannot hold up the header it would split.
 
 When the dispatcher expects a first beat and accepts a beat with hdr_last high, it discards that beat, uses no slot
 and writes no order entry. This realigns the stream after a packet reset that fell between the two beats of a header.
@@ -215,7 +217,8 @@ Results
 ~~~~~~~
 
 res_tvalid stays high until res_tready is high, and res_tdata does not change while it waits. Results leave in the
-order in which the headers' first beats were accepted.
+order in which the headers' first beats were accepted. The collector's output buffer holds six results, so with
+res_tready low the cluster takes 262 headers (32 slots in each engine and six results) before hdr_ready stays low.
 
 .. list-table::
    :header-rows: 1
@@ -243,11 +246,11 @@ order in which the headers' first beats were accepted.
 Table ports
 ~~~~~~~~~~~
 
-The two ports lead to the same table and are used interchangeably. A tag is {engine[2:0], context[2:0]}. Each port has
-a credit counter that starts at 32, falls by one for each request and rises by one for each credit pulse; no request is
-sent on a port without credit. A response returns on the port that carried its request, in any order and with a latency
-of 20 to 40 cycles in the reference workload. Each context has at most one lookup outstanding, so a tag is never
-outstanding twice. A credit pulse that would take a counter above 32 is ignored.
+The two ports lead to the same table and are used interchangeably. A tag is {engine[2:0], context[2:0]}. Each port has a
+credit counter that starts at 32, falls by one for each request and rises by one for each credit pulse; no request is
+sent on a port without credit. A response returns on the port that carried its request, in any order and with any
+latency of one cycle or more. Each context has at most one lookup outstanding, so a tag is never outstanding twice. A
+credit pulse that would take a counter above 32 is ignored.
 
 The table returns a response only for a request that it has received. A response whose tag names a context that the
 engine does not have (5 to 7) is dropped, as is one for a context with no lookup outstanding.
@@ -311,7 +314,7 @@ The registers are 32 bits wide, at word addresses on the ring. They live in the 
 packet reset. An address that is not listed answers with status 3 and has no effect, unless the packet domain is in
 reset, when the error status is given. A write to a read-only register is ignored and answers with status 0. Unused
 bits read as zero and ignore writes. The data field of a read request is ignored. IMEM_DATA0 to IMEM_DATA3 keep their
-values after a word is sent, and IMEM_ADDR shows its increment once the word has gone out.
+values after a word is sent.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +351,9 @@ values after a word is sent, and IMEM_ADDR shows its increment once the word has
      - IMEM_DATA0 to IMEM_DATA3
      - RW
      - 0
-     - Bits 31:0, 63:32, 95:64 and 127:96 of the next program word. A write to IMEM_DATA3 sends the word.
+     - Bits 31:0, 63:32, 95:64 and 127:96 of the next program word. A write to IMEM_DATA3 sends the word, and one
+       while a word waits changes that word and sends no other. A write in the cycle before the word is on the header
+       bus is too late for it and sends the next word.
    * - 0x0008
      - STATUS
      - RO
@@ -376,13 +381,14 @@ values after a word is sent, and IMEM_ADDR shows its increment once the word has
      - Revision A: reserved for the queued-header limit of the second stepping. Reads 0, writes are ignored, status 0.
        Revision B: bits 5:0, the queued-header limit of the dispatcher. 0 disables it (see Revision B).
 
-A program word is sent on the header bus in a cycle between headers, never between the two beats of one header, and
-hdr_ready is low ahead of a header's first beat while it waits and while it is sent. The word uses IMEM_DATA0 to
-IMEM_DATA3, IMEM_ADDR and IMEM_MASK as they are when it goes out, so a write to any of them while a word waits changes
-that word. A write to IMEM_ADDR wins over the increment in the same cycle. HEADER_COUNT counts a header when its first
-beat is sent to an engine. Software loads a program only into engines that are disabled and hold no headers, or
-rewrites words with their old values; an engine whose program changes while it parses gives undefined results for the
-packets it holds, but still ends each of them (see the step limit).
+A program word is on the header bus two pkt_clk cycles after the write of IMEM_DATA3 is performed. When a beat is
+accepted in the cycle of that write, or a header's second beat is still awaited, the word follows three cycles after
+that header's last beat is accepted instead, so it never splits a header. STATUS bit 0 clears and IMEM_ADDR moves on in
+the cycle in which the word is on the bus. The word carries IMEM_DATA0 to IMEM_DATA3, IMEM_ADDR and IMEM_MASK as written
+up to two cycles before that. A write to IMEM_ADDR wins over the increment in the same cycle. HEADER_COUNT counts a
+header when its first beat is sent to an engine. Software loads a program only into engines that are disabled and hold
+no headers, or rewrites words with their old values; an engine whose program changes while it parses gives undefined
+results for the packets it holds, but still ends each of them (see the step limit).
 
 Instruction set
 ---------------

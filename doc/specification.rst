@@ -223,8 +223,8 @@ Cluster units
      - Holds the order queue (256 entries of 3 bits, one for each header in flight) and a pending flag for each
        engine, set by the engine's res_ready pulse and cleared by its res_sel. Sends a one-cycle res_sel to the engine
        at the head of the queue when that engine's flag is set, and takes the result from the result chain two cycles
-       later. A select can go out every cycle, with an output-buffer entry reserved for each select in flight.
-       Results leave on res_* as one AXI4-Stream beat a packet.
+       later. The output buffer holds six results, and a select can go out every cycle, with one of its entries
+       reserved for each select in flight. Results leave on res_* as one AXI4-Stream beat a packet.
    * - ppe_table_arb
      - Keeps a pending flag for each engine, set by its request pulse and cleared by the grant. Grants at most one
        engine on each table port in each cycle, round robin and only with credit, and never one engine on both ports in
