@@ -145,9 +145,10 @@ specification. A row stays open until the test or run that covers it has passed.
        message must be forwarded, is lost.
      - serious
      - A request that arrives while the node is busy is answered at once with the busy status in its own slot. A reply
-       waits for a free ring cycle, and forwarded messages go first.
-     - ring_busy run
-     - passed: ring_busy run
+       waits for a ring cycle with nothing to forward, which can be the slot of a request to this node; that request
+       is then kept as the next access, so retries in every slot cannot hold a reply back.
+     - ring_busy and ring_retry runs
+     - ring_busy and ring_retry: see the verification plan
    * - SR-4
      - The rule that a clock gate's enable includes the reset opens the gate of the read-data hold register during a
        packet reset, and a read becomes a good-status zero.

@@ -332,7 +332,10 @@ Programming
 -----------
 
 The parse programs are loaded over the ring. Each access is a request with this cluster's node field and is answered
-by a reply, about six ring_clk cycles later. A reply with the busy status is retried. A reply with the error status
+by a reply, five ring_clk cycles after the request when the node is idle and within the bound given in the
+Interface and programming model chapter, section Ring, otherwise. A reply with the busy status is retried. The node
+keeps no record of senders and takes whichever request finds it free, so two senders whose retries fall into a fixed
+pattern can leave one of them refused each time. A master should space or vary its retries. A reply with the error status
 means that the packet domain was in reset, and a write that was answered so must be repeated after the reset.
 
 ENGINE_ENABLE resets to all engines enabled, and the instruction memories hold no program at power-up, so the ingress

@@ -49,7 +49,7 @@ clocked about 300 ps after their clock pins. The table counts the top's cells by
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 16 16 16 16 16
 
    * - Cells of the top
      - Routed, bdd6a0f

@@ -60,6 +60,10 @@ seconds. pkt_clk runs at 1.120 ns and ring_clk at 10 ns.
    * - ring_busy
      - Requests to this node in consecutive ring cycles, and replies that meet forwarded messages, checked for the busy
        status and for no lost message.
+   * - ring_retry
+     - A read of ID, then requests to this node in every ring slot from senders that retry at once, checked for the
+       read's reply within the bound of the Interface and programming model chapter (section Ring), a correct answer
+       to every other request and a new access taken while the retries go on.
    * - passthru
      - Random data on pt_in_* in every cycle, through both resets, checked on every bit three cycles later.
    * - instruction_set
