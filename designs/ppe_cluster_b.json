@@ -75,7 +75,8 @@
    "+test=ring_busy",
    "+test=passthru +seed=2",
    "+test=instruction_set",
-   "+test=arbitration"
+   "+test=arbitration",
+   "+test=ring_retry"
   ],
   "timescale": "1ns/1ps"
  },

@@ -47,7 +47,7 @@ diff -ruN a/tb/ppe_stimulus_pkg.sv b/tb/ppe_stimulus_pkg.sv
 diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 --- a/tb/ppe_tb.sv	2026-12-26 04:24:01.885640146 +0000
 +++ b/tb/ppe_tb.sv	2026-12-26 04:24:01.889149016 +0000
-@@ -106,6 +106,8 @@
+@@ -109,6 +109,8 @@
  
    string test_name;
    int errors;
@@ -56,7 +56,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    real pkt_period_ns;
    longint pkt_cycle;
    longint ring_cycle;
-@@ -113,7 +115,7 @@
+@@ -116,7 +118,7 @@
    function automatic void fail(string message);
      errors++;
      $display("ERROR at %0.3f ns, pkt cycle %0d, ring cycle %0d: %s", $realtime, pkt_cycle, ring_cycle, message);
@@ -65,7 +65,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
        $finish;
      end
-@@ -225,6 +227,21 @@
+@@ -228,6 +230,21 @@
    int order_contexts[$];
    longint order_cycles[$];
  
@@ -87,7 +87,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // pass-through
    logic [559:0] pt_history[3];
    int pt_samples;
-@@ -280,6 +297,8 @@
+@@ -284,6 +301,8 @@
  
    initial begin
      errors = 0;
@@ -96,7 +96,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      pkt_cycle = 0;
      ring_cycle = 0;
      pkt_rst_n = 1'b0;
-@@ -375,6 +394,7 @@
+@@ -380,6 +399,7 @@
    // packet clock domain of the testbench
    always @(posedge pkt_clk) begin
      pkt_cycle++;
@@ -104,7 +104,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
  
      // first hdr_ready after a packet reset
      if (!pkt_rst_n) begin
-@@ -534,6 +554,7 @@
+@@ -539,6 +559,7 @@
                       describe_result(entry.result)));
      registers.result_count++;
      results_seen++;
@@ -112,7 +112,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      code_counts[entry.result[R_CODE_LO +: 8]]++;
      if (entry.result[R_LIMIT_BIT])
        limit_results++;
-@@ -580,8 +601,11 @@
+@@ -585,8 +606,11 @@
      request.tag = tag;
      request.key = key;
      request.issued = pkt_cycle;
@@ -125,7 +125,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      lookups_by_engine[engine]++;
      outstanding_by_engine[engine]++;
      if (engine == order_engine) begin
-@@ -718,6 +742,7 @@
+@@ -723,6 +747,7 @@
    always @(posedge ring_clk) begin
      ring_slot_t slot;
      ring_cycle++;
@@ -133,7 +133,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
  
      if (!ring_rst_n) begin
        ring_reset_edge = ring_cycle;
-@@ -1089,6 +1114,8 @@
+@@ -1094,6 +1119,8 @@
    task automatic test_workload();
      localparam int COUNT = 2000;
      real interval;
@@ -142,7 +142,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      load_reference(8'hFF, reference_length);
      accept_cycles.delete();
      source_gap_max = 0;
-@@ -1098,6 +1125,15 @@
+@@ -1103,6 +1130,15 @@
      wait_drained();
      interval = real'(accept_cycles[COUNT - 101] - accept_cycles[100]) / real'(COUNT - 201);
      $display("FIGURE header_interval_cycles %0.2f", interval);
@@ -158,7 +158,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      if (interval > 3.0)
        fail($sformatf("header_interval_cycles %0.2f is above the goal of 3.0", interval));
      foreach (lookups_by_engine[e])
-@@ -2059,6 +2095,697 @@
+@@ -2177,6 +2213,697 @@
                           k != 0 ? "request for this node" : "message for another node", i + 1));
    endfunction
  
@@ -856,7 +856,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // run selection
    initial begin : main
      int seed;
-@@ -2069,6 +2796,8 @@
+@@ -2187,6 +2914,8 @@
        test_name = "workload";
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
@@ -865,7 +865,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      case (test_name)
        "protocols", "ring_reset", "ring_busy": ring_node_id = 2'd1;
        "workload", "pkt_reset", "passthru": ring_node_id = 2'd2;
-@@ -2098,7 +2827,11 @@
+@@ -2216,8 +2945,12 @@
        "ring_busy": test_ring_busy();
        "passthru": test_passthru();
        "instruction_set": test_instruction_set();
@@ -874,11 +874,12 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +        test_arbitration();
 +        test_eco_issue();
 +      end
+       "ring_retry": test_ring_retry();
 +      "eco_issue": test_eco_issue();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_drained();
-@@ -2109,6 +2842,7 @@
+@@ -2228,6 +2961,7 @@
               ring_busy_replies, lookups_by_engine);
      $display("first hdr_ready after a packet reset: edge %0d to %0d after release", ready_edges_min,
               ready_edges_max);
@@ -886,7 +887,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -2118,7 +2852,9 @@
+@@ -2237,7 +2971,9 @@
  
    initial begin : watchdog
      #(TIME_LIMIT_NS);

@@ -63,7 +63,7 @@ diff -ruN a/tb/ppe_stimulus_pkg.sv b/tb/ppe_stimulus_pkg.sv
 diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 --- a/tb/ppe_tb.sv	2026-12-26 04:24:01.916593668 +0000
 +++ b/tb/ppe_tb.sv	2026-12-26 04:24:01.920361193 +0000
-@@ -242,6 +242,33 @@
+@@ -245,6 +245,33 @@
    int word_tag;
    longint word_lead;
  
@@ -97,7 +97,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // pass-through
    logic [559:0] pt_history[3];
    int pt_samples;
-@@ -394,6 +421,7 @@
+@@ -399,6 +426,7 @@
    // packet clock domain of the testbench
    always @(posedge pkt_clk) begin
      pkt_cycle++;
@@ -105,7 +105,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      sample_word_ready();
  
      // first hdr_ready after a packet reset
-@@ -433,7 +461,10 @@
+@@ -438,7 +466,10 @@
          source_beat = 2;
        else begin
          source_beat = 0;
@@ -117,7 +117,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        end
      end
      if (source_beat == 0) begin
-@@ -514,6 +545,7 @@
+@@ -519,6 +550,7 @@
        assembling.number = header_number++;
        expected_queue.push_back(assembling);
        accept_cycles.push_back(pkt_cycle);
@@ -125,7 +125,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        registers.header_count++;
        mirror_expect_first = 1'b0;
      end else begin
-@@ -606,6 +638,8 @@
+@@ -611,6 +643,8 @@
      request_cycles.push_back(pkt_cycle);
      request_tags.push_back(int'(tag));
      request_ports.push_back(port);
@@ -134,7 +134,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      lookups_by_engine[engine]++;
      outstanding_by_engine[engine]++;
      if (engine == order_engine) begin
-@@ -1025,6 +1059,7 @@
+@@ -1030,6 +1064,7 @@
      sink_held = 1'b0;
      table_clear();
      table_allowed_engines = '1;
@@ -142,7 +142,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    endfunction
  
    task automatic pkt_reset_assert();
-@@ -2100,7 +2135,9 @@
+@@ -2218,7 +2253,9 @@
    typedef enum int {
      WORK_NONE,
      WORK_ACCESS,
@@ -153,7 +153,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    } work_t;
  
    work_t work_kind;
-@@ -2110,6 +2147,10 @@
+@@ -2228,6 +2265,10 @@
    bit work_compare;
    int work_status;
    logic [31:0] work_read_data;
@@ -164,7 +164,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
  
    initial begin : worker
      work_kind = WORK_NONE;
-@@ -2118,6 +2159,8 @@
+@@ -2236,6 +2277,8 @@
        case (work_kind)
          WORK_ACCESS: ring_access(work_write, work_address, work_data, work_status, work_read_data, work_compare);
          WORK_COUNTERS: check_counters();
@@ -173,7 +173,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
          default: ;
        endcase
        work_kind = WORK_NONE;
-@@ -2786,6 +2829,472 @@
+@@ -2904,6 +2947,472 @@
      eco_work(WORK_COUNTERS);
    endtask
  
@@ -646,7 +646,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // run selection
    initial begin : main
      int seed;
-@@ -2798,6 +3307,7 @@
+@@ -2916,6 +3425,7 @@
        void'($urandom(seed));
      void'($value$plusargs("max_errors=%d", max_errors));
      revision_b = !$test$plusargs("revision=a");
@@ -654,7 +654,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      case (test_name)
        "protocols", "ring_reset", "ring_busy": ring_node_id = 2'd1;
        "workload", "pkt_reset", "passthru": ring_node_id = 2'd2;
-@@ -2823,7 +3333,11 @@
+@@ -2941,7 +3451,11 @@
        "pkt_reset": test_pkt_reset();
        "ring_reset": test_ring_reset();
        "reset_min": test_reset_min();

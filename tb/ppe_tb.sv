@@ -20,6 +20,9 @@ module ppe_tb;
   localparam int ISA_WORDS = 28;
   localparam int FAIR_WAIT = 250;
 
+  // ring_clk cycles from any request to its answer, whatever else the ring carries
+  localparam int RING_REPLY_BOUND = 8;
+
   // three synchronizer stages and two retiming flops keep the logic in reset through the fifth edge after
   // pkt_rst_n rises, so the registered hdr_ready can first be high at the seventh
   localparam int PKT_RELEASE_EDGES = 6;
@@ -259,6 +262,7 @@ module ppe_tb;
   logic ring_prev_valid;
   logic [63:0] ring_prev_data;
   bit ring_node_busy;
+  bit ring_node_watch;
   logic [63:0] ring_node_request;
   longint ring_reset_edge;
   bit ring_lock;
@@ -361,6 +365,7 @@ module ppe_tb;
     ring_prev_valid = 1'b0;
     ring_prev_data = '0;
     ring_node_busy = 1'b0;
+    ring_node_watch = 1'b1;
     ring_node_request = '0;
     ring_reset_edge = 0;
     ring_lock = 1'b0;
@@ -730,7 +735,7 @@ module ppe_tb;
       if (!ring_out_valid || ring_out_data != ring_prev_data)
         fail($sformatf("ring message %h not forwarded unchanged: ring_out_valid %b data %h", ring_prev_data,
                        ring_out_valid, ring_out_data));
-    end else if (ring_prev_valid) begin
+    end else if (ring_prev_valid && ring_node_watch) begin
       if (ring_node_busy) begin
         if (!ring_out_valid || ring_out_data != busy_reply(ring_prev_data))
           fail($sformatf("request %h to a busy node: ring_out_valid %b data %h, expected busy reply %h",
@@ -743,7 +748,7 @@ module ppe_tb;
         ring_node_request = ring_prev_data;
         ring_post(EVENT_ACCEPTED, ring_prev_data);
       end
-    end else if (ring_out_valid) begin
+    end else if (ring_out_valid && ring_node_watch) begin
       if (ring_node_busy && reply_fits(ring_out_data, ring_node_request)) begin
         ring_node_busy = 1'b0;
         ring_post(EVENT_REPLY, ring_out_data);
@@ -1879,6 +1884,117 @@ module ppe_tb;
     check_counters();
   endtask
 
+  // requests to this node in every ring slot while a reply waits, as two senders that each send again at once
+  task automatic test_ring_retry();
+    localparam int RETRY_SLOTS = 300;
+    localparam int DRAIN_SLOTS = 4 * RING_REPLY_BOUND;
+    logic [15:0] addresses[3];
+    longint open_slots[$];
+    logic [15:0] open_addresses[$];
+    bit late[3];
+    longint last_done;
+    longint id_reply;
+    longint stream_end;
+    bit stalled;
+    int index;
+    int busy_answers;
+    int done_answers;
+    int requests;
+    logic [31:0] model_data;
+    logic [63:0] expected;
+
+    addresses = '{REG_ID, REG_HEADER_COUNT, REG_RESULT_COUNT};
+    late = '{1'b0, 1'b0, 1'b0};
+    id_reply = -1;
+    stalled = 1'b0;
+    busy_answers = 0;
+    done_answers = 0;
+    requests = 0;
+
+    // the testbench's node monitor stands down, this test judges every answer
+    wait (!ring_lock);
+    ring_lock = 1'b1;
+    ring_node_watch = 1'b0;
+    @(negedge ring_clk);
+    ring_send.push_back(ring_slot(1'b1, ring_request(1'b0, REG_ID, 0)));
+    ring_send.push_back(ring_slot(1'b0, '0));
+    for (int i = 0; i < RETRY_SLOTS; i++)
+      ring_send.push_back(ring_slot(1'b1, ring_request(1'b0, addresses[1 + i % 2], 0)));
+    stream_end = RETRY_SLOTS + 2;
+    last_done = 1;
+
+    // slot n is on ring_in at negedge n, and its answer on ring_out at negedge n + 1
+    for (longint n = 1; n <= stream_end + DRAIN_SLOTS; n++) begin
+      @(negedge ring_clk);
+
+      // answers are matched in order to the open requests with the same address
+      if (ring_out_valid) begin
+        index = -1;
+        for (int i = open_slots.size() - 1; i >= 0; i--)
+          if (open_addresses[i] == ring_out_data[47:32])
+            index = i;
+        if (ring_out_data[63:60] != {RING_REPLY, ring_node_id} || ring_out_data[57:48] != 0 || index < 0)
+          fail($sformatf("ring_out %h answers no open request", ring_out_data));
+        else begin
+          // the node was idle when the read of ID came, so only that one must be performed
+          void'(registers.access(1'b0, open_addresses[index], 0, model_data));
+          if (ring_out_data[59:58] == STATUS_BUSY && open_addresses[index] != REG_ID)
+            expected = busy_reply(ring_request(1'b0, open_addresses[index], 0));
+          else
+            expected = {RING_REPLY, ring_node_id, STATUS_DONE, 10'd0, open_addresses[index], model_data};
+          if (ring_out_data != expected)
+            fail($sformatf("ring_out %h, expected %h", ring_out_data, expected));
+          else if (ring_out_data[59:58] == STATUS_BUSY)
+            busy_answers++;
+          else begin
+            done_answers++;
+            last_done = n;
+            if (open_addresses[index] == REG_ID)
+              id_reply = n;
+          end
+          open_slots.delete(index);
+          open_addresses.delete(index);
+        end
+      end
+
+      if (ring_in_valid) begin
+        open_slots.push_back(n);
+        open_addresses.push_back(ring_in_data[47:32]);
+        requests++;
+      end
+
+      // matched in order, the oldest open request is as young as any matching allows, so a late one is truly late
+      for (int a = 0; a < 3; a++) begin
+        index = -1;
+        for (int i = open_slots.size() - 1; i >= 0; i--)
+          if (open_addresses[i] == addresses[a])
+            index = i;
+        if (!late[a] && index >= 0 && n - open_slots[index] > RING_REPLY_BOUND) begin
+          late[a] = 1'b1;
+          fail($sformatf("read of register %h sent in ring slot %0d has no answer after %0d ring cycles",
+                         addresses[a], open_slots[index], RING_REPLY_BOUND));
+        end
+      end
+      if (!stalled && n <= stream_end && n - last_done > 2 * RING_REPLY_BOUND) begin
+        stalled = 1'b1;
+        fail($sformatf("no access performed in ring slots %0d to %0d while requests retry", last_done, n));
+      end
+    end
+
+    $display("ring_retry: %0d requests in slots 1 to %0d, %0d busy answers, %0d performed, reply to ID in slot %0d",
+             requests, stream_end, busy_answers, done_answers, id_reply);
+    if (open_slots.size() > 0)
+      fail($sformatf("%0d requests never answered, the first to register %h", open_slots.size(),
+                     open_addresses[0]));
+    ring_busy_replies += busy_answers;
+    ring_node_busy = 1'b0;
+    ring_node_watch = 1'b1;
+    ring_lock = 1'b0;
+
+    ring_read_expect(REG_ID, ID_VALUE);
+    check_counters();
+  endtask
+
   task automatic test_instruction_set();
     ppe_program near_miss;
     ppe_program loop;
@@ -2074,7 +2190,7 @@ module ppe_tb;
     case (test_name)
       "protocols", "ring_reset", "ring_busy": ring_node_id = 2'd1;
       "workload", "pkt_reset", "passthru": ring_node_id = 2'd2;
-      "backpressure", "reset_min": ring_node_id = 2'd3;
+      "backpressure", "reset_min", "ring_retry": ring_node_id = 2'd3;
       default: ring_node_id = 2'd0;
     endcase
 
@@ -2101,6 +2217,7 @@ module ppe_tb;
       "passthru": test_passthru();
       "instruction_set": test_instruction_set();
       "arbitration": test_arbitration();
+      "ring_retry": test_ring_retry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
