@@ -133,32 +133,32 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
  
      if (!ring_rst_n) begin
        ring_reset_edge = ring_cycle;
-@@ -1094,6 +1119,8 @@
-   task automatic test_workload();
-     localparam int COUNT = 2000;
+@@ -1099,6 +1124,8 @@
+     localparam int LAST = 5800;
      real interval;
+     int held;
 +    longint latency_sum;
 +    longint latency_max;
      load_reference(8'hFF, reference_length);
      accept_cycles.delete();
      source_gap_max = 0;
-@@ -1103,6 +1130,15 @@
-     wait_drained();
-     interval = real'(accept_cycles[COUNT - 101] - accept_cycles[100]) / real'(COUNT - 201);
+@@ -1117,6 +1144,15 @@
+                      FIRST, held));
+     interval = real'(accept_cycles[LAST] - accept_cycles[FIRST]) / real'(LAST - FIRST);
      $display("FIGURE header_interval_cycles %0.2f", interval);
 +    latency_sum = 0;
 +    latency_max = 0;
-+    for (int n = 100; n < COUNT - 100; n++) begin
++    for (int n = FIRST; n <= LAST; n++) begin
 +      latency_sum += result_cycles[n] - accept_cycles[n];
 +      if (result_cycles[n] - accept_cycles[n] > latency_max)
 +        latency_max = result_cycles[n] - accept_cycles[n];
 +    end
-+    $display("FIGURE result_latency_cycles %0.2f", real'(latency_sum) / real'(COUNT - 200));
++    $display("FIGURE result_latency_cycles %0.2f", real'(latency_sum) / real'(LAST - FIRST + 1));
 +    $display("FIGURE result_latency_max_cycles %0d", latency_max);
      if (interval > 3.0)
        fail($sformatf("header_interval_cycles %0.2f is above the goal of 3.0", interval));
      foreach (lookups_by_engine[e])
-@@ -2177,6 +2213,697 @@
+@@ -2191,6 +2227,697 @@
                           k != 0 ? "request for this node" : "message for another node", i + 1));
    endfunction
  
@@ -856,7 +856,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // run selection
    initial begin : main
      int seed;
-@@ -2187,6 +2914,8 @@
+@@ -2201,6 +2928,8 @@
        test_name = "workload";
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
@@ -865,7 +865,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      case (test_name)
        "protocols", "ring_reset", "ring_busy": ring_node_id = 2'd1;
        "workload", "pkt_reset", "passthru": ring_node_id = 2'd2;
-@@ -2216,8 +2945,12 @@
+@@ -2230,8 +2959,12 @@
        "ring_busy": test_ring_busy();
        "passthru": test_passthru();
        "instruction_set": test_instruction_set();
@@ -879,7 +879,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_drained();
-@@ -2228,6 +2961,7 @@
+@@ -2242,6 +2975,7 @@
               ring_busy_replies, lookups_by_engine);
      $display("first hdr_ready after a packet reset: edge %0d to %0d after release", ready_edges_min,
               ready_edges_max);
@@ -887,7 +887,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -2237,7 +2971,9 @@
+@@ -2251,7 +2985,9 @@
  
    initial begin : watchdog
      #(TIME_LIMIT_NS);

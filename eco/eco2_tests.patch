@@ -142,7 +142,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    endfunction
  
    task automatic pkt_reset_assert();
-@@ -2218,7 +2253,9 @@
+@@ -2232,7 +2267,9 @@
    typedef enum int {
      WORK_NONE,
      WORK_ACCESS,
@@ -153,7 +153,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    } work_t;
  
    work_t work_kind;
-@@ -2228,6 +2265,10 @@
+@@ -2242,6 +2279,10 @@
    bit work_compare;
    int work_status;
    logic [31:0] work_read_data;
@@ -164,7 +164,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
  
    initial begin : worker
      work_kind = WORK_NONE;
-@@ -2236,6 +2277,8 @@
+@@ -2250,6 +2291,8 @@
        case (work_kind)
          WORK_ACCESS: ring_access(work_write, work_address, work_data, work_status, work_read_data, work_compare);
          WORK_COUNTERS: check_counters();
@@ -173,7 +173,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
          default: ;
        endcase
        work_kind = WORK_NONE;
-@@ -2904,6 +2947,472 @@
+@@ -2918,6 +2961,472 @@
      eco_work(WORK_COUNTERS);
    endtask
  
@@ -646,7 +646,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // run selection
    initial begin : main
      int seed;
-@@ -2916,6 +3425,7 @@
+@@ -2930,6 +3439,7 @@
        void'($urandom(seed));
      void'($value$plusargs("max_errors=%d", max_errors));
      revision_b = !$test$plusargs("revision=a");
@@ -654,7 +654,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      case (test_name)
        "protocols", "ring_reset", "ring_busy": ring_node_id = 2'd1;
        "workload", "pkt_reset", "passthru": ring_node_id = 2'd2;
-@@ -2941,7 +3451,11 @@
+@@ -2955,7 +3465,11 @@
        "pkt_reset": test_pkt_reset();
        "ring_reset": test_ring_reset();
        "reset_min": test_reset_min();

@@ -1091,9 +1091,14 @@ module ppe_tb;
     wait_ring(4);
   endtask
 
+  // The source offers a header every 2 cycles and outruns the engines until the cluster's 256 header slots are full,
+  // so the interval is taken over headers FIRST to LAST, long after the first header is held back.
   task automatic test_workload();
-    localparam int COUNT = 2000;
+    localparam int COUNT = 6000;
+    localparam int FIRST = 3000;
+    localparam int LAST = 5800;
     real interval;
+    int held;
     load_reference(8'hFF, reference_length);
     accept_cycles.delete();
     source_gap_max = 0;
@@ -1101,7 +1106,16 @@ module ppe_tb;
     for (int i = 0; i < COUNT; i++)
       queue_header(workload_header($urandom_range(1, 0) != 0), $urandom());
     wait_drained();
-    interval = real'(accept_cycles[COUNT - 101] - accept_cycles[100]) / real'(COUNT - 201);
+
+    // steady state
+    held = 1;
+    while (held < COUNT && accept_cycles[held] - accept_cycles[held - 1] <= 2)
+      held++;
+    $display("workload: header %0d first held back, interval over headers %0d to %0d", held, FIRST, LAST);
+    if (held >= FIRST)
+      fail($sformatf("header_interval_cycles window starts at header %0d, before header %0d was first held back",
+                     FIRST, held));
+    interval = real'(accept_cycles[LAST] - accept_cycles[FIRST]) / real'(LAST - FIRST);
     $display("FIGURE header_interval_cycles %0.2f", interval);
     if (interval > 3.0)
       fail($sformatf("header_interval_cycles %0.2f is above the goal of 3.0", interval));
