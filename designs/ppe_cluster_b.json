@@ -75,8 +75,7 @@
    "+test=ring_busy",
    "+test=passthru +seed=2",
    "+test=instruction_set",
-   "+test=arbitration",
-   "+test=ring_retry"
+   "+test=arbitration"
   ],
   "timescale": "1ns/1ps"
  },

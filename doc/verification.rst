@@ -59,7 +59,11 @@ seconds. pkt_clk runs at 1.120 ns and ring_clk at 10 ns.
        requesting engine, checked against arrival order.
    * - ring_busy
      - Requests to this node in consecutive ring cycles, and replies that meet forwarded messages, checked for the busy
-       status and for no lost message.
+       status and for no lost message. Then the retry case, which also runs alone as ``+test=ring_retry``: a read of
+       ID, then from the second ring cycle after it a read request to this node in every ring slot for 300 slots,
+       alternately to HEADER_COUNT and RESULT_COUNT, as from two senders that each send again at once. The reply to
+       the read of ID and the answer to every other request, busy or performed, must leave within 8 ring_clk cycles
+       of the request, and while the requests go on a performed reply must follow the previous one within 16.
    * - passthru
      - Random data on pt_in_* in every cycle, through both resets, checked on every bit three cycles later.
    * - instruction_set
@@ -72,11 +76,6 @@ seconds. pkt_clk runs at 1.120 ns and ring_clk at 10 ns.
        lookups after the first must leave in round-robin order of contexts, and in a burst whose packets all look up
        at once the first must come from context 0. Then a packet that moves its window while the engine's four other
        contexts spin on window moves, whose lookup must reach the table within 250 cycles of its header.
-   * - ring_retry
-     - A read of ID, then from the second ring cycle after it a read request to this node in every ring slot for 300
-       slots, alternately to HEADER_COUNT and RESULT_COUNT, as from two senders that each send again at once. The
-       reply to the read of ID and the answer to every other request, busy or performed, must leave within 8 ring_clk
-       cycles of the request, and while the requests go on a performed reply must follow the previous one within 16.
 
 The sizing run synthesizes the engine with 3, 4 and 5 contexts and runs workload at each, to give the cell count and
 header_interval_cycles for every count.

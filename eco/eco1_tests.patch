@@ -865,8 +865,8 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      case (test_name)
        "protocols", "ring_reset", "ring_busy": ring_node_id = 2'd1;
        "workload", "pkt_reset", "passthru": ring_node_id = 2'd2;
-@@ -2230,8 +2959,12 @@
-       "ring_busy": test_ring_busy();
+@@ -2233,8 +2962,12 @@
+       end
        "passthru": test_passthru();
        "instruction_set": test_instruction_set();
 -      "arbitration": test_arbitration();
@@ -879,7 +879,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_drained();
-@@ -2242,6 +2975,7 @@
+@@ -2245,6 +2978,7 @@
               ring_busy_replies, lookups_by_engine);
      $display("first hdr_ready after a packet reset: edge %0d to %0d after release", ready_edges_min,
               ready_edges_max);
@@ -887,7 +887,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -2251,7 +2985,9 @@
+@@ -2254,7 +2988,9 @@
  
    initial begin : watchdog
      #(TIME_LIMIT_NS);

@@ -664,6 +664,6 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +        test_eco_dispatch();
 +      end
 +      "eco_dispatch": test_eco_dispatch();
-       "ring_busy": test_ring_busy();
-       "passthru": test_passthru();
-       "instruction_set": test_instruction_set();
+       "ring_busy": begin
+         test_ring_busy();
+         test_ring_retry();

@@ -2227,7 +2227,10 @@ module ppe_tb;
       "ring_reset": test_ring_reset();
       "reset_min": test_reset_min();
       "ordering": test_ordering();
-      "ring_busy": test_ring_busy();
+      "ring_busy": begin
+        test_ring_busy();
+        test_ring_retry();
+      end
       "passthru": test_passthru();
       "instruction_set": test_instruction_set();
       "arbitration": test_arbitration();
