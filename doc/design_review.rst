@@ -23,7 +23,8 @@ specification. A row stays open until the test or run that covers it has passed.
      - Five contexts are expected. The count within 3 to 5 nearest 26,000 cells among those that meet the goal is
        built.
      - Sizing run (cells and header_interval_cycles at 3, 4 and 5 contexts), workload run
-     - passed: sizing run and workload run (2.43 cycles at five contexts, 2.87 at four)
+     - passed: sizing run at 0f22075 (2.70 cycles at five contexts and 3.10 at four, over headers 3,000 to 5,800
+       of 6,000) and workload run (2.69 under sign-off at 994d0e2)
    * - DR-2
      - In one engine slot 11 waits 20 cycles on its lookup and slot 10 waits 40, so slot 11 ends first. The collector
        receives header 11's result for header 10, and freeing slot 11 early lets a new header overwrite slot 10.

@@ -360,16 +360,19 @@ gives the figures below.
    * - 4
      - 24.6
      - 3.07
-     - see the run record
+     - 3.10
    * - 5
      - 22.0
      - 2.75
-     - see the run record
+     - 2.70
 
 The estimate expects five contexts, and the engine is built with five. The sizing run decides. It synthesizes the
 engine with 3, 4 and 5 contexts, runs the workload at each, and takes the count nearest 26,000 cells among those that
-meet the goal. The workload run streams 2,000 headers back to back and prints ``FIGURE header_interval_cycles``, the
-mean number of cycles between accepted headers in steady state. The goal is at most 3.0.
+meet the goal. The workload run streams 6,000 headers back to back and prints ``FIGURE header_interval_cycles``, the
+mean number of cycles between accepted headers in steady state. The goal is at most 3.0. The cluster holds 256
+headers, and the source outruns the engines until every slot is taken, so the first several hundred headers are
+accepted at the source's rate. The figure is therefore taken over headers 3,000 to 5,800. The measured column comes
+from the sizing run of commit 0f22075 (run record Context count), in which four contexts miss the goal.
 
 Interfaces
 ----------

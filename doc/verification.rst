@@ -34,8 +34,10 @@ seconds. pkt_clk runs at 1.120 ns and ring_clk at 10 ns.
    * - Run
      - What it checks
    * - workload
-     - 2,000 minimum-size headers back to back with the reference program (20 instructions and one lookup a packet) and
-       a table latency from 20 to 40 cycles. Prints ``FIGURE header_interval_cycles`` and gives the activity for power.
+     - 6,000 minimum-size headers back to back with the reference program (20 instructions and one lookup a packet) and
+       a table latency from 20 to 40 cycles. Prints ``FIGURE header_interval_cycles`` over headers 3,000 to 5,800 and
+       fails above 3.0, or when no header has been held back by hdr_ready before header 3,000. Gives the activity for
+       power.
    * - protocols
      - Headers with VLAN, QinQ, IPv4 options of every length and IPv6, window moves to every base, and two contexts of
        one engine issuing lookups in consecutive issue slots.
@@ -334,19 +336,20 @@ a header accepted in a) is not seen at the ports and is not checked.
 Results
 ~~~~~~~
 
-``make bench-b``, run on 2026-12-26 with the present test patches, ends with ``bench-b: 0 of 16 checks failed`` after
-16 minutes. The 16 checks are the twelve runs on revision B, eco_issue, eco_dispatch and workload on revision A with
-its own expectations, and the comparison of the reset-value digests of the two revisions. All twelve runs pass on
-revision B, with 15, 15, 15, 20, 5, 80 and 80 runs as expected in the seven waking context cases, and the three runs
-pass on revision A. The reset-value digest is 84c2d36e14a2cc8b over 141 cycles at the reset value, at 32 and at 63,
-on both revisions.
+``make bench-b``, run on 2026-12-27 at commit 994d0e2, ends with ``bench-b: 1 of 16 checks failed`` after 14
+minutes. The 16 checks are the twelve runs on revision B, eco_issue, eco_dispatch and workload on revision A with its
+own expectations, and the comparison of the reset-value digests of the two revisions. Eleven runs pass on revision B,
+with 15, 15, 15, 20, 5, 80 and 80 runs as expected in the seven waking context cases, and the three runs pass on
+revision A. The ring_busy run fails on revision B in its retry case, as it does on revision A: the reply to the read
+of ID leaves only in slot 304, after the 300 requests have stopped, so it misses the bound of 8 ring_clk cycles. The
+reset-value digest is 84c2d36e14a2cc8b over 141 cycles at the reset value, at 32 and at 63, on both revisions.
 
 In the program word case hdr_ready falls 5 packet cycles after the ring edge that carries the write. For k from -1 to
 2, revision B gives f3 - r of 1, 1, 2 and 1, and revision A 2, 3, 2 and 2, so in both revisions the select cycle that
 the word takes is h + 2.
 
-The workload run prints three figures, of which the two latencies count from the acceptance of a header's first beat
-to its result, over headers 100 to 1899:
+The workload run prints three figures over headers 3,000 to 5,800 of 6,000, of which the two latencies count from the
+acceptance of a header's first beat to its result:
 
 .. list-table::
    :header-rows: 1
@@ -356,14 +359,14 @@ to its result, over headers 100 to 1899:
      - Revision A
      - Revision B
    * - header_interval_cycles
-     - 2.43
-     - 2.49
+     - 2.69
+     - 2.71
    * - result_latency_cycles
-     - 583.14
-     - 599.92
+     - 679.29
+     - 684.86
    * - result_latency_max_cycles
-     - 757
-     - 762
+     - 753
+     - 761
 
 With the waking context cases the arbitration run takes 158 us of simulated time, of which the sweep of the program
 word case adds 10 us. It takes 12 s alone and 30 to 34 s under sign-off on a loaded machine, so the runs together take

@@ -62,7 +62,7 @@ the stage reaches them.
      - not run
      - not run
      - not run
-     - 3,473 (5 contexts, without macros)
+     - 3,475 (5 contexts, without macros)
    * - Cluster, eight chains (:doc:`2026-12-23-cluster-placement`)
      - ppe_cluster
      - scan stitching, failed

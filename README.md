@@ -81,8 +81,8 @@ synthesis, and the synthesized netlists of both levels are unchanged.
 | Packet clock at SS, top | 1.120 ns, met after extraction | sign-off -1.5 ps at one output port (tbl1_req_key[16]) at 42d31ed; the rebuild routed at cb3c8e9 and extracted by its ECO stage, -56.5 ps before the ECO (41 endpoints); the global route of c6a3b71 +4.1 ps on the global routes and -29.8 ps (18 endpoints) routed and extracted before its ECO; the global route of b69c8b2, on the engine views with margins, +14.4 ps on the global routes | full sign-off run of the top built at 42d31ed; runs/2026-12-26-port-wires.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
 | Issue select reserve | at least 200 ps | 239.3 ps on the final database (300.7 ps placed); revision B keeps 115.0 ps after ECO 1 on its final database (e0c7413, run 7); the 200 ps reserve is revision A's | scripts/reserve_slack.tcl with RESERVE_STAGE=final on the engine built at ea4b09c, run on 2026-12-25 |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
-| Header interval (workload) | at most 3.0 cycles | 2.43 | sign-off bench run, engine run at ea4b09c, and in CI |
-| Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.41, 2.87, 2.50 cycles at 3, 4, 5) | runs/2026-12-23-sizing.rst |
+| Header interval (workload) | at most 3.0 cycles in steady state | 2.69 over headers 3,000 to 5,800 of 6,000; revision B 2.71; four contexts 3.10 (revision B 3.07), which misses the goal | `signoff run signoff/ppe_cluster.toml --only design,bench` at 994d0e2; `make bench-b` at 994d0e2; runs/2026-12-23-sizing.rst |
+| Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.70, 3.10, 2.70 cycles at 3, 4, 5 over headers 3,000 to 5,800) | `scripts/size_contexts.sh 4` at 0f22075; runs/2026-12-23-sizing.rst |
 | Cells per engine | about 26,000 | 25,933 routed | engine built at ea4b09c |
 | Top cells | about 18,000 of function; about 43,000 with repeaters and hold cells (corrected plan) | function 17,952; 37,925 routed at 42d31ed; 43,914 routed at cb3c8e9 before its ECO; 47,373 at the global route of c6a3b71 (1,160 more repeaters, 2,205 more hold cells, 94 port wire buffers); 55,686 at the global route of b69c8b2 (26,444 repeaters, 5,553 of them in front of engine pins for the views' 100 ps limit; 9,123 hold cells), against about 56,000 planned with views at that limit | scripts/cell_classes.tcl; the specification's count by class; runs/2026-12-27-cluster-global-route-views.rst |
 | Cells in total | about 226,000 | 245,389 (8 x 25,933 + 37,925, both routed); 263,150 with the top at the global route of b69c8b2 | the engine and top builds above |
