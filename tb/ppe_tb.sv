@@ -20,8 +20,12 @@ module ppe_tb;
   localparam int ISA_WORDS = 28;
   localparam int FAIR_WAIT = 250;
 
-  // ring_clk cycles from any request to its answer, whatever else the ring carries
-  localparam int RING_REPLY_BOUND = 8;
+  // ring_clk cycles from a request on ring_in to its reply on ring_out, taken at once or kept, and from the start
+  // of an access to an idle handshake, all with pkt_clk at its func period
+  localparam real PKT_FUNC_PERIOD_NS = 1.12;
+  localparam int RING_IDLE_REPLY = 5;
+  localparam int RING_KEPT_REPLY = 7;
+  localparam int RING_HANDSHAKE_IDLE = 6;
 
   // three synchronizer stages and two retiming flops keep the logic in reset through the fifth edge after
   // pkt_rst_n rises, so the registered hdr_ready can first be high at the seventh
@@ -133,7 +137,7 @@ module ppe_tb;
   initial begin
     pkt_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", pkt_period_ns))
-      pkt_period_ns = 1.12;
+      pkt_period_ns = PKT_FUNC_PERIOD_NS;
     forever #(pkt_period_ns / 2.0) pkt_clk = ~pkt_clk;
   end
 
@@ -240,6 +244,7 @@ module ppe_tb;
 
   typedef enum int {
     EVENT_ACCEPTED,
+    EVENT_KEPT,
     EVENT_BUSY,
     EVENT_REPLY,
     EVENT_LOST
@@ -261,15 +266,24 @@ module ppe_tb;
   bit ring_log_enable;
   logic ring_prev_valid;
   logic [63:0] ring_prev_data;
-  bit ring_node_busy;
-  bit ring_node_watch;
-  logic [63:0] ring_node_request;
   longint ring_reset_edge;
   bit ring_lock;
   bit ring_error_allowed;
   bit counters_quiet;
   int pkt_reset_count;
   int ring_busy_replies;
+
+  // the node as the Ring section describes it: the access it makes, its request and when it is idle again
+  bit ring_node_access;
+  logic [63:0] ring_node_request;
+  longint ring_node_arrival;
+  bit ring_node_kept;
+  longint ring_node_start;
+  bit ring_node_timed;
+  int ring_node_passed;
+  longint ring_node_free;
+  bit ring_node_free_known;
+  longint ring_pkt_reset_edge;
 
   // messages in the four ring edges after release, which the node drops
   bit ring_probe_enable;
@@ -364,9 +378,9 @@ module ppe_tb;
     ring_log_enable = 1'b0;
     ring_prev_valid = 1'b0;
     ring_prev_data = '0;
-    ring_node_busy = 1'b0;
-    ring_node_watch = 1'b1;
+    ring_node_clear();
     ring_node_request = '0;
+    ring_pkt_reset_edge = 0;
     ring_reset_edge = 0;
     ring_lock = 1'b0;
     ring_error_allowed = 1'b0;
@@ -720,46 +734,115 @@ module ppe_tb;
       ring_log.push_back(item);
   endfunction
 
+  function automatic void ring_node_clear();
+    ring_node_access = 1'b0;
+    ring_node_kept = 1'b0;
+    ring_node_free = 0;
+    ring_node_free_known = 1'b1;
+  endfunction
+
+  // a request taken off the ring in cycle slot starts at once, or once the handshake is idle if it was kept
+  function automatic void ring_node_take(logic [63:0] request, longint slot, bit kept);
+    ring_node_access = 1'b1;
+    ring_node_request = request;
+    ring_node_arrival = slot;
+    ring_node_kept = kept;
+    ring_node_start = slot;
+    if (kept)
+      ring_node_start = (ring_node_free > slot + 1) ? ring_node_free : slot + 1;
+    ring_node_timed = pkt_period_ns > 0.99 * PKT_FUNC_PERIOD_NS && pkt_period_ns < 1.01 * PKT_FUNC_PERIOD_NS &&
+                      slot - ring_pkt_reset_edge > 3 && (ring_node_free_known || !kept);
+    ring_node_passed = 0;
+    ring_post(kept ? EVENT_KEPT : EVENT_ACCEPTED, request);
+  endfunction
+
+  // the message on ring_in in cycle slot against ring_out in cycle slot + 1
+  function automatic void ring_node_slot(longint slot);
+    bit request;
+    bit ready;
+    bit reply;
+    bit busy;
+    longint bound;
+
+    // a packet reset leaves open when the access it meets replies, and when the handshake is idle again
+    if (slot - ring_pkt_reset_edge <= 3) begin
+      if (ring_node_access && !(ring_node_timed && slot >= ring_node_start + RING_IDLE_REPLY - 1))
+        ring_node_timed = 1'b0;
+      if (!ring_node_access && slot < ring_node_free)
+        ring_node_free_known = 1'b0;
+    end
+    request = ring_prev_valid && for_this_node(ring_prev_data);
+    ready = ring_node_access && ring_node_timed && slot >= ring_node_start + RING_IDLE_REPLY - 1;
+
+    // forwarded messages go first
+    if (ring_prev_valid && !request) begin
+      if (!ring_out_valid || ring_out_data != ring_prev_data)
+        fail($sformatf("ring message %h not forwarded unchanged: ring_out_valid %b data %h", ring_prev_data,
+                       ring_out_valid, ring_out_data));
+      if (ready)
+        ring_node_passed++;
+      return;
+    end
+
+    reply = ring_node_access && ring_out_valid && reply_fits(ring_out_data, ring_node_request);
+    busy = request && ring_out_valid && ring_out_data == busy_reply(ring_prev_data);
+    if (ring_out_valid && !reply && !busy)
+      fail($sformatf("unexpected ring message %h in the slot of %h (access %b to %h)", ring_out_data,
+                     ring_prev_valid ? ring_prev_data : 64'd0, ring_node_access, ring_node_request));
+    else if (ready && !reply)
+      fail($sformatf("reply to %h not sent in the free slot of ring cycle %0d: ring_out_valid %b data %h",
+                     ring_node_request, slot, ring_out_valid, ring_out_data));
+    else if (reply && ring_node_timed && !ready)
+      fail($sformatf("reply %h to %h in ring cycle %0d, before its access started in %0d can reply", ring_out_data,
+                     ring_node_request, slot + 1, ring_node_start));
+    else if (request && !reply) begin
+      if (ring_node_access || (ring_node_free_known && slot < ring_node_free)) begin
+        if (!busy)
+          fail($sformatf("request %h to a busy node: ring_out_valid %b data %h, expected busy reply %h",
+                         ring_prev_data, ring_out_valid, ring_out_data, busy_reply(ring_prev_data)));
+      end else if (busy && ring_node_free_known)
+        fail($sformatf("request %h to an idle node answered busy", ring_prev_data));
+    end
+
+    if (reply) begin
+      ring_post(EVENT_REPLY, ring_out_data);
+      bound = ring_node_arrival + (ring_node_kept ? RING_KEPT_REPLY : RING_IDLE_REPLY) + ring_node_passed;
+      if (ring_node_timed && slot + 1 > bound)
+        fail($sformatf("reply %h in ring cycle %0d, after the bound of %0d (request %s in %0d, %0d messages passed)",
+                       ring_out_data, slot + 1, bound, string'(ring_node_kept ? "kept" : "taken"),
+                       ring_node_arrival, ring_node_passed));
+      ring_node_access = 1'b0;
+      ring_node_free = ring_node_start + RING_HANDSHAKE_IDLE;
+      ring_node_free_known = ring_node_timed;
+
+      // the reply took the slot of a request, which is the next access
+      if (request)
+        ring_node_take(ring_prev_data, slot, 1'b1);
+    end else if (busy)
+      ring_post(EVENT_BUSY, ring_prev_data);
+    else if (request && !ring_out_valid)
+      ring_node_take(ring_prev_data, slot, 1'b0);
+  endfunction
+
   always @(posedge ring_clk) begin
     ring_slot_t slot;
     ring_cycle++;
 
     if (!ring_rst_n) begin
       ring_reset_edge = ring_cycle;
-      ring_node_busy = 1'b0;
+      ring_node_clear();
     end else if (ring_cycle <= ring_reset_edge + 5) begin
       // inputs sampled in the four edges before the node leaves reset are dropped
       if (ring_out_valid)
         fail($sformatf("ring_out_valid %h before the node left reset", ring_out_data));
-    end else if (ring_prev_valid && !for_this_node(ring_prev_data)) begin
-      if (!ring_out_valid || ring_out_data != ring_prev_data)
-        fail($sformatf("ring message %h not forwarded unchanged: ring_out_valid %b data %h", ring_prev_data,
-                       ring_out_valid, ring_out_data));
-    end else if (ring_prev_valid && ring_node_watch) begin
-      if (ring_node_busy) begin
-        if (!ring_out_valid || ring_out_data != busy_reply(ring_prev_data))
-          fail($sformatf("request %h to a busy node: ring_out_valid %b data %h, expected busy reply %h",
-                         ring_prev_data, ring_out_valid, ring_out_data, busy_reply(ring_prev_data)));
-        ring_post(EVENT_BUSY, ring_prev_data);
-      end else begin
-        if (ring_out_valid)
-          fail($sformatf("message %h sent in the slot of request %h", ring_out_data, ring_prev_data));
-        ring_node_busy = 1'b1;
-        ring_node_request = ring_prev_data;
-        ring_post(EVENT_ACCEPTED, ring_prev_data);
-      end
-    end else if (ring_out_valid && ring_node_watch) begin
-      if (ring_node_busy && reply_fits(ring_out_data, ring_node_request)) begin
-        ring_node_busy = 1'b0;
-        ring_post(EVENT_REPLY, ring_out_data);
-      end else
-        fail($sformatf("unexpected ring message %h (node busy %b with request %h)", ring_out_data,
-                       ring_node_busy, ring_node_request));
-    end
+    end else
+      ring_node_slot(ring_cycle - 1);
     if (ring_rst_n && ring_in_valid && ring_cycle <= ring_reset_edge + 4)
       ring_probe_seen[for_this_node(ring_in_data)][ring_cycle - ring_reset_edge - 1]++;
     ring_prev_valid = ring_in_valid && ring_rst_n;
     ring_prev_data = ring_in_data;
+    if (!pkt_rst_n)
+      ring_pkt_reset_edge = ring_cycle;
 
     // probes fill the idle slots in reset and in the first three edges after it, so that the node samples
     // one in each of the four edges it must drop; their kind alternates by edge and by reset
@@ -854,7 +937,7 @@ module ppe_tb;
             end
             EVENT_BUSY: if (item.message == request)
               busy = 1'b1;
-            EVENT_ACCEPTED: if (item.message == request)
+            EVENT_ACCEPTED, EVENT_KEPT: if (item.message == request)
               accepted = 1'b1;
             EVENT_REPLY: if (accepted) begin
               replied = 1'b1;
@@ -1819,11 +1902,14 @@ module ppe_tb;
     logic [63:0] second;
     logic [63:0] request;
     longint stream_end;
+    longint request_cycle;
     ring_event item;
     int status;
     logic [31:0] read_data;
+    logic [31:0] enable_value;
     int replies;
     bit busy_seen;
+    bit kept_seen;
 
     // two requests in consecutive ring cycles
     wait (!ring_lock);
@@ -1834,6 +1920,9 @@ module ppe_tb;
     second = ring_request(1'b0, REG_ENGINE_ENABLE, 0);
     ring_send.push_back(ring_slot(1'b1, first));
     ring_send.push_back(ring_slot(1'b1, second));
+    while (ring_send.size() > 0)
+      @(negedge ring_clk);
+    stream_end = ring_cycle;
     wait_ring(30);
     busy_seen = 1'b0;
     replies = 0;
@@ -1844,13 +1933,20 @@ module ppe_tb;
         replies++;
         if (ring_log[i].message != {RING_REPLY, ring_node_id, STATUS_DONE, 10'd0, REG_ID, ID_VALUE})
           fail($sformatf("reply %h to the first of two requests", ring_log[i].message));
+        if (ring_log[i].cycle != stream_end + RING_IDLE_REPLY)
+          fail($sformatf("reply to the first of two requests in ring cycle %0d, expected %0d", ring_log[i].cycle,
+                         stream_end + RING_IDLE_REPLY));
       end
     end
     if (!busy_seen || replies != 1)
       fail($sformatf("two back-to-back requests: busy reply %b, %0d replies", busy_seen, replies));
 
-    // a reply waits while messages pass, then takes the first free slot
+    // A reply waits while messages pass and then takes the slot of a request to the node, which is kept. The read of
+    // ID is on ring_in in cycle c and message i in c + 1 + i, with second as message 12. The reply to ID may leave in
+    // the slot of c + 4 and waits behind messages 3 to 11, so it takes the slot of second in c + 13. second starts in
+    // c + 14, its reply may leave in the slot of c + 18, and waits behind messages 17 to 24 for the empty slot.
     ring_log.delete();
+    void'(registers.access(1'b0, REG_ENGINE_ENABLE, 0, enable_value));
     request = ring_request(1'b0, REG_ID, 0);
     ring_send.push_back(ring_slot(1'b1, request));
     for (int i = 0; i < 25; i++)
@@ -1858,21 +1954,32 @@ module ppe_tb;
     while (ring_send.size() > 0)
       @(negedge ring_clk);
     stream_end = ring_cycle;
+    request_cycle = stream_end - 24;
     wait_ring(10);
     replies = 0;
     busy_seen = 1'b0;
+    kept_seen = 1'b0;
     foreach (ring_log[i]) begin
       if (ring_log[i].kind == EVENT_BUSY && ring_log[i].message == second)
         busy_seen = 1'b1;
+      if (ring_log[i].kind == EVENT_KEPT && ring_log[i].message == second)
+        kept_seen = 1'b1;
       if (ring_log[i].kind == EVENT_REPLY) begin
         replies++;
-        if (ring_log[i].cycle != stream_end + 3)
-          fail($sformatf("reply seen in ring cycle %0d, the first free slot gives %0d", ring_log[i].cycle,
-                         stream_end + 3));
+        if (replies == 1 && (ring_log[i].cycle != request_cycle + 14 ||
+                             ring_log[i].message != {RING_REPLY, ring_node_id, STATUS_DONE, 10'd0, REG_ID, ID_VALUE}))
+          fail($sformatf("reply %h in ring cycle %0d, expected the reply to ID in the slot of second, in %0d",
+                         ring_log[i].message, ring_log[i].cycle, request_cycle + 14));
+        if (replies == 2 && (ring_log[i].cycle != request_cycle + 27 ||
+                             ring_log[i].message != {RING_REPLY, ring_node_id, STATUS_DONE, 10'd0, REG_ENGINE_ENABLE,
+                                                     enable_value}))
+          fail($sformatf("reply %h in ring cycle %0d, expected the reply to second in the first empty slot, in %0d",
+                         ring_log[i].message, ring_log[i].cycle, request_cycle + 27));
       end
     end
-    if (!busy_seen || replies != 1)
-      fail($sformatf("reply behind passing messages: busy reply %b, %0d replies", busy_seen, replies));
+    if (busy_seen || !kept_seen || replies != 2)
+      fail($sformatf("reply behind passing messages: second busy %b, kept %b, %0d replies", busy_seen, kept_seen,
+                     replies));
     ring_log_enable = 1'b0;
     ring_lock = 1'b0;
 
@@ -1901,108 +2008,133 @@ module ppe_tb;
   // requests to this node in every ring slot while a reply waits, as two senders that each send again at once
   task automatic test_ring_retry();
     localparam int RETRY_SLOTS = 300;
-    localparam int DRAIN_SLOTS = 4 * RING_REPLY_BOUND;
+    localparam int DRAIN_SLOTS = RING_KEPT_REPLY + 1;
     logic [15:0] addresses[3];
-    longint open_slots[$];
-    logic [15:0] open_addresses[$];
-    bit late[3];
+    bit slot_request[longint];
+    logic [15:0] slot_address[longint];
+    int performed[3];
+    int refused[3];
+    bit open;
+    bit open_kept;
+    logic [15:0] open_address;
+    longint open_slot;
+    longint open_bound;
+    bit late;
     longint last_done;
     longint id_reply;
     longint stream_end;
     bit stalled;
-    int index;
-    int busy_answers;
-    int done_answers;
+    int kept;
     int requests;
     logic [31:0] model_data;
     logic [63:0] expected;
 
     addresses = '{REG_ID, REG_HEADER_COUNT, REG_RESULT_COUNT};
-    late = '{1'b0, 1'b0, 1'b0};
+    performed = '{0, 0, 0};
+    refused = '{0, 0, 0};
+    open = 1'b0;
+    late = 1'b0;
+    last_done = 0;
     id_reply = -1;
     stalled = 1'b0;
-    busy_answers = 0;
-    done_answers = 0;
+    kept = 0;
     requests = 0;
 
-    // the testbench's node monitor stands down, this test judges every answer
     wait (!ring_lock);
     ring_lock = 1'b1;
-    ring_node_watch = 1'b0;
     @(negedge ring_clk);
     ring_send.push_back(ring_slot(1'b1, ring_request(1'b0, REG_ID, 0)));
     ring_send.push_back(ring_slot(1'b0, '0));
     for (int i = 0; i < RETRY_SLOTS; i++)
       ring_send.push_back(ring_slot(1'b1, ring_request(1'b0, addresses[1 + i % 2], 0)));
     stream_end = RETRY_SLOTS + 2;
-    last_done = 1;
 
-    // slot n is on ring_in at negedge n, and its answer on ring_out at negedge n + 1
+    // Slot n is on ring_in at negedge n and its answer on ring_out at negedge n + 1. One access is open at a time,
+    // so a reply that is not busy answers the open one. No message passes, so the bounds are c + 5 and c + 7.
     for (longint n = 1; n <= stream_end + DRAIN_SLOTS; n++) begin
       @(negedge ring_clk);
 
-      // answers are matched in order to the open requests with the same address
-      if (ring_out_valid) begin
-        index = -1;
-        for (int i = open_slots.size() - 1; i >= 0; i--)
-          if (open_addresses[i] == ring_out_data[47:32])
-            index = i;
-        if (ring_out_data[63:60] != {RING_REPLY, ring_node_id} || ring_out_data[57:48] != 0 || index < 0)
-          fail($sformatf("ring_out %h answers no open request", ring_out_data));
-        else begin
-          // the node was idle when the read of ID came, so only that one must be performed
-          void'(registers.access(1'b0, open_addresses[index], 0, model_data));
-          if (ring_out_data[59:58] == STATUS_BUSY && open_addresses[index] != REG_ID)
-            expected = busy_reply(ring_request(1'b0, open_addresses[index], 0));
+      // the answer in the slot of cycle n - 1
+      if (n > 1 && ring_out_valid) begin
+        if (ring_out_data[63:60] != {RING_REPLY, ring_node_id} || ring_out_data[57:48] != 0)
+          fail($sformatf("ring_out %h in ring cycle %0d is no reply of this node", ring_out_data, n));
+        else if (ring_out_data[59:58] == STATUS_BUSY) begin
+          if (!slot_request[n - 1] || ring_out_data != busy_reply(ring_request(1'b0, slot_address[n - 1], 0)))
+            fail($sformatf("busy answer %h in ring cycle %0d, to no request of cycle %0d", ring_out_data, n, n - 1));
           else
-            expected = {RING_REPLY, ring_node_id, STATUS_DONE, 10'd0, open_addresses[index], model_data};
+            for (int a = 0; a < 3; a++)
+              if (slot_address[n - 1] == addresses[a])
+                refused[a]++;
+        end else if (!open)
+          fail($sformatf("reply %h in ring cycle %0d with no access open", ring_out_data, n));
+        else begin
+          void'(registers.access(1'b0, open_address, 0, model_data));
+          expected = {RING_REPLY, ring_node_id, STATUS_DONE, 10'd0, open_address, model_data};
           if (ring_out_data != expected)
             fail($sformatf("ring_out %h, expected %h", ring_out_data, expected));
-          else if (ring_out_data[59:58] == STATUS_BUSY)
-            busy_answers++;
-          else begin
-            done_answers++;
-            last_done = n;
-            if (open_addresses[index] == REG_ID)
-              id_reply = n;
+          for (int a = 0; a < 3; a++)
+            if (open_address == addresses[a])
+              performed[a]++;
+          if (open_address == REG_ID)
+            id_reply = n;
+          last_done = n;
+          open = 1'b0;
+          late = 1'b0;
+
+          // the reply took the slot of a request, which is kept as the next access
+          if (slot_request[n - 1]) begin
+            open = 1'b1;
+            open_kept = 1'b1;
+            open_address = slot_address[n - 1];
+            open_slot = n - 1;
+            open_bound = n - 1 + RING_KEPT_REPLY;
+            kept++;
           end
-          open_slots.delete(index);
-          open_addresses.delete(index);
+        end
+      end else if (n > 1 && slot_request[n - 1]) begin
+        if (open)
+          fail($sformatf("request %h of ring cycle %0d neither refused nor taken while the read from %0d is open",
+                         slot_address[n - 1], n - 1, open_slot));
+        else begin
+          open = 1'b1;
+          open_kept = 1'b0;
+          open_address = slot_address[n - 1];
+          open_slot = n - 1;
+          open_bound = n - 1 + RING_IDLE_REPLY;
         end
       end
 
-      if (ring_in_valid) begin
-        open_slots.push_back(n);
-        open_addresses.push_back(ring_in_data[47:32]);
+      slot_request[n] = ring_in_valid;
+      slot_address[n] = ring_in_data[47:32];
+      if (ring_in_valid)
         requests++;
+
+      if (open && !late && n >= open_bound) begin
+        late = 1'b1;
+        fail($sformatf("read of register %h %s in ring cycle %0d has no answer by %0d", open_address,
+                       string'(open_kept ? "kept" : "taken"), open_slot, open_bound));
       end
 
-      // matched in order, the oldest open request is as young as any matching allows, so a late one is truly late
-      for (int a = 0; a < 3; a++) begin
-        index = -1;
-        for (int i = open_slots.size() - 1; i >= 0; i--)
-          if (open_addresses[i] == addresses[a])
-            index = i;
-        if (!late[a] && index >= 0 && n - open_slots[index] > RING_REPLY_BOUND) begin
-          late[a] = 1'b1;
-          fail($sformatf("read of register %h sent in ring slot %0d has no answer after %0d ring cycles",
-                         addresses[a], open_slots[index], RING_REPLY_BOUND));
-        end
-      end
-      if (!stalled && n <= stream_end && n - last_done > 2 * RING_REPLY_BOUND) begin
+      // each reply keeps the request in its slot, so under retries an access is performed every six cycles
+      if (!stalled && last_done - 1 <= stream_end && n - last_done > RING_KEPT_REPLY - 1) begin
         stalled = 1'b1;
-        fail($sformatf("no access performed in ring slots %0d to %0d while requests retry", last_done, n));
+        fail($sformatf("no access performed in ring cycles %0d to %0d while requests retry", last_done, n));
       end
     end
 
-    $display("ring_retry: %0d requests in slots 1 to %0d, %0d busy answers, %0d performed, reply to ID in slot %0d",
-             requests, stream_end, busy_answers, done_answers, id_reply);
-    if (open_slots.size() > 0)
-      fail($sformatf("%0d requests never answered, the first to register %h", open_slots.size(),
-                     open_addresses[0]));
-    ring_busy_replies += busy_answers;
-    ring_node_busy = 1'b0;
-    ring_node_watch = 1'b1;
+    // the node keeps no record of senders, so one of them may be refused every time; that is printed, not judged
+    $display("ring_retry: %0d requests in ring cycles 1 to %0d, reply to ID in cycle %0d, %0d requests kept",
+             requests, stream_end, id_reply, kept);
+    for (int a = 1; a < 3; a++)
+      $display("ring_retry: register %h read %0d times and refused %0d times", addresses[a], performed[a],
+               refused[a]);
+    if (performed[0] != 1)
+      fail($sformatf("the read of ID performed %0d times", performed[0]));
+    if (open)
+      fail($sformatf("read of register %h from ring cycle %0d never answered", open_address, open_slot));
+    if (requests != performed.sum() + refused.sum())
+      fail($sformatf("%0d requests, %0d answers", requests, performed.sum() + refused.sum()));
+    ring_busy_replies += refused.sum();
     ring_lock = 1'b0;
 
     ring_read_expect(REG_ID, ID_VALUE);
