@@ -149,7 +149,8 @@ specification. A row stays open until the test or run that covers it has passed.
        waits for a ring cycle with nothing to forward, which can be the slot of a request to this node; that request
        is then kept as the next access, so retries in every slot cannot hold a reply back.
      - ring_busy and ring_retry runs
-     - ring_busy and ring_retry: see the verification plan
+     - passed: ring_busy run with its retry case, in sign-off's bench check of both levels and in make bench-b on
+       revision B (commit b4263b8)
    * - SR-4
      - The rule that a clock gate's enable includes the reset opens the gate of the read-data hold register during a
        packet reset, and a read becomes a good-status zero.

@@ -20,6 +20,13 @@ were accepted. It compares every ring reply with the model's registers, every ta
 tag, and pt_out_* with pt_in_* three cycles earlier. After a reset it drops the predictions that the specification
 declares lost and expects the outcome that the specification states.
 
+A monitor follows the ring node in every run by the rule of the Interface and programming model chapter, section
+Ring. A message that is not a request to this node must leave unchanged one cycle later. A request to the node must be
+taken, kept or answered busy as the node's state requires, and a reply must leave in the first slot that the rule
+gives it, within the bound. For an access that arrives while pkt_rst_n is low or at one of the first three ring_clk
+edges after it rises, or that a packet reset meets before it can reply, the chapter gives no timing, so the monitor
+then checks each answer's kind but not its cycle, up to the next access taken at an idle node.
+
 Bench runs
 ----------
 
@@ -60,12 +67,18 @@ seconds. pkt_clk runs at 1.120 ns and ring_clk at 10 ns.
      - One engine in which a younger packet always finishes first, and a run with only engine 3 enabled and a single
        requesting engine, checked against arrival order.
    * - ring_busy
-     - Requests to this node in consecutive ring cycles, and replies that meet forwarded messages, checked for the busy
-       status and for no lost message. Then the retry case, which also runs alone as ``+test=ring_retry``: a read of
-       ID, then from the second ring cycle after it a read request to this node in every ring slot for 300 slots,
-       alternately to HEADER_COUNT and RESULT_COUNT, as from two senders that each send again at once. The reply to
-       the read of ID and the answer to every other request, busy or performed, must leave within 8 ring_clk cycles
-       of the request, and while the requests go on a performed reply must follow the previous one within 16.
+     - Two requests to this node in consecutive ring cycles, where the first is answered 5 cycles later and the
+       second busy. Then a read of ID followed by 25 messages of other nodes, with a read of ENGINE_ENABLE to this
+       node in 13th place. The reply to ID waits behind nine messages and takes the slot of that read 14 cycles after
+       the read of ID, the read is kept with no busy answer, and its own reply waits behind eight messages and leaves
+       in the first empty slot, 27 cycles after the read of ID. Then register accesses among other nodes' messages.
+       Then the retry case, which also runs alone as ``+test=ring_retry``: a read of ID, then from the second ring
+       cycle after it a read request to this node in every ring slot for 300 slots, alternately to HEADER_COUNT and
+       RESULT_COUNT, as from two senders that each send again at once. Each answer is matched to its request by
+       slot. Every request must be answered busy in its own slot or be taken, a request taken at an idle node must
+       be answered within 5 ring_clk cycles and a kept one within 7, and while the requests go on an access must be
+       performed at least every 6 cycles. The case prints the reads and refusals of each register, and does not
+       judge fairness between the senders.
    * - passthru
      - Random data on pt_in_* in every cycle, through both resets, checked on every bit three cycles later.
    * - instruction_set
@@ -78,6 +91,13 @@ seconds. pkt_clk runs at 1.120 ns and ring_clk at 10 ns.
        lookups after the first must leave in round-robin order of contexts, and in a burst whose packets all look up
        at once the first must come from context 0. Then a packet that moves its window while the engine's four other
        contexts spin on window moves, whose lookup must reach the table within 250 cycles of its header.
+
+The node keeps no record of senders, and the Interface and programming model chapter promises no fairness between
+them (see also the Integration notes, section Programming). In the retry case of the ring_busy run, at both levels
+and on revision B, the node performs 50 reads of HEADER_COUNT and refuses all 150 reads of RESULT_COUNT. Under
+retries in every slot an access is performed every six cycles, an even number, so each reply takes the slot of a
+request from the same sender and the other sender is refused every time. The case prints these counts and does not
+judge them.
 
 The sizing run synthesizes the engine with 3, 4 and 5 contexts and runs workload at each, to give the cell count and
 header_interval_cycles for every count.
@@ -336,13 +356,13 @@ a header accepted in a) is not seen at the ports and is not checked.
 Results
 ~~~~~~~
 
-``make bench-b``, run on 2026-12-27 at commit 994d0e2, ends with ``bench-b: 1 of 16 checks failed`` after 14
+``make bench-b``, run on 2026-12-27 at commit b4263b8, ends with ``bench-b: 0 of 16 checks failed`` after 15
 minutes. The 16 checks are the twelve runs on revision B, eco_issue, eco_dispatch and workload on revision A with its
-own expectations, and the comparison of the reset-value digests of the two revisions. Eleven runs pass on revision B,
-with 15, 15, 15, 20, 5, 80 and 80 runs as expected in the seven waking context cases, and the three runs pass on
-revision A. The ring_busy run fails on revision B in its retry case, as it does on revision A: the reply to the read
-of ID leaves only in slot 304, after the 300 requests have stopped, so it misses the bound of 8 ring_clk cycles. The
-reset-value digest is 84c2d36e14a2cc8b over 141 cycles at the reset value, at 32 and at 63, on both revisions.
+own expectations, and the comparison of the reset-value digests of the two revisions. All twelve runs pass on revision
+B, with 15, 15, 15, 20, 5, 80 and 80 runs as expected in the seven waking context cases, and the three runs pass on
+revision A. The ring_busy run passes with its retry case, in which the reply to the read of ID leaves 5 cycles after
+the request and the node then keeps a request every six cycles. The reset-value digest is 84c2d36e14a2cc8b over 141
+cycles at the reset value, at 32 and at 63, on both revisions.
 
 In the program word case hdr_ready falls 5 packet cycles after the ring edge that carries the write. For k from -1 to
 2, revision B gives f3 - r of 1, 1, 2 and 1, and revision A 2, 3, 2 and 2, so in both revisions the select cycle that
