@@ -148,7 +148,7 @@ specification. A row stays open until the test or run that covers it has passed.
      - A request that arrives while the node is busy is answered at once with the busy status in its own slot. A reply
        waits for a ring cycle with nothing to forward, which can be the slot of a request to this node; that request
        is then kept as the next access, so retries in every slot cannot hold a reply back.
-     - ring_busy and ring_retry runs
+     - ring_busy run with its retry case
      - passed: ring_busy run with its retry case, in sign-off's bench check of both levels and in make bench-b on
        revision B (commit b4263b8)
    * - SR-4
