@@ -49,64 +49,72 @@ clocked about 300 ps after their clock pins. The table counts the top's cells by
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 16 16 16 16
+   :widths: 22 13 13 13 13 13 13
 
    * - Cells of the top
      - Routed, bdd6a0f
      - Global route, ff09159
      - Global route, c6a3b71
      - Global route, b69c8b2
+     - Global route, 0d3534e
      - Planned
    * - Logic
      - 11,248
      - 11,248
      - 11,248
      - 11,248
+     - 11,242
      - \
    * - Flops and clock gates
      - 6,704
      - 6,704
      - 6,704
      - 6,704
+     - 6,705
      - \
    * - Function
      - 17,952
      - 17,952
      - 17,952
      - 17,952
+     - 17,947
      - 18,000
    * - Repeaters from slew and length repair
      - 13,616
      - 15,959
      - 17,856
      - 26,444
-     - 16,000 (26,000 with the views' 100 ps limit)
+     - 24,620
+     - about 24,600
    * - Hold cells
      - 4,109
      - 7,070
      - 9,793
      - 9,123
-     - 7,000
+     - 9,424
+     - about 9,400
    * - Port buffers
      - 1,180
      - 1,185
      - 1,279
      - 1,524
-     - 1,200
+     - 1,460
+     - 1,500
    * - Clock tree buffers and other repairs
      - 1,068
      - 499
      - 493
      - 643
-     - 1,000
+     - 740
+     - about 700
    * - Total
      - 37,925
      - 42,665
      - 47,373
      - 55,686
-     - about 43,000 (56,000)
+     - 54,191
+     - about 54,000
 
-The planned total of the top is therefore about 43,000 cells, and the cluster about 251,000 (8 x 26,000 + 43,000).
 The repeaters follow from the wire lengths. About 1,800 bus bits run up to 600 um along the spine, and the build at
 ff09159 gives them 15,959 repeaters, about 9 a bit. That build sets the 320 ps limit on the engines' pins, which the
 build at bdd6a0f left without one, and the correct engine views add the hold cells on the paths into the engines.
@@ -117,16 +125,14 @@ lost 472 pins to the slew limit and 26 ps of hold against its global routes. Aga
 route of ff60f94 that adds 1,160 repeaters, 2,205 hold cells and 94 port buffers. The planned total stays at about
 43,000 until a routed top shows which of them it needs.
 
-The global route of b69c8b2 is the first built on the engine views with margins, which give every engine data
-input a transition limit of 100 ps at SS, the transition at which their setup arcs are computed. Of its 26,444
-repeaters, 5,553 drive an engine pin directly, among them 4,068 of the 4,096 header bus pins, and the rest of the
-growth over c6a3b71 (about 3,000) lies on the bus segments ahead of them. With views at that limit the top's
-planned size is therefore about 56,000 cells (43,000, plus one buffer for each of the 5,553 engine pins and about
-3,000 repeaters more on the spine) and the cluster's about 264,000. The views now state 200 ps at SS (160 and 130 ps
-at TT and FF). A view written at 200 ps from the engine's final database moves every setup arc into the engine 16.3
-to 17.9 ps later at SS (runs/2026-12-27-cluster-global-route-views.rst), against 31 to 67 ps for the buffer at a pin that the higher limit spares (16 pins sampled), so
-most of the 5,553 buffers at the engine pins are expected to go. The planned size stays at about 56,000 until the top
-built on these views is counted.
+The global route of b69c8b2 is the first built on the engine views with margins, which then gave every engine data
+input a transition limit of 100 ps at SS. Its 26,444 repeaters are 8,588 more than those of c6a3b71, and 5,553 of them
+drive an engine pin directly. The views now state 200 ps at SS (160 and 130 ps at TT and FF), which moves every setup
+arc into the engine 16.3 to 17.9 ps later at SS (runs/2026-12-27-cluster-global-route-views.rst). The global route of
+0d3534e, on these views, has 24,620 repeaters, 1,824 fewer, and 5,321 engine input pins are still driven by a buffer
+(3,876 of the 4,096 header bus pins), so most of those buffers are the bus's taps to each engine and not a cost of the
+limit (runs/2026-12-27-rebuild-ring-scan-enable.rst). The planned size of the top is therefore about 54,000 cells,
+and the cluster's about 262,000 (8 x 26,000 + 54,000).
 
 SRAMs, clock gates and synchronizers are used only through their wrappers.
 

@@ -441,6 +441,51 @@ the stage reaches them.
      - not applicable
      - 50,775 router violations after the first pass
      - 6,228 cells added, 5,604 nets routed again
+   * - Engine rebuilt from synthesis by make at 0d3534e, scan_en timed in shift (:doc:`2026-12-27-rebuild-ring-scan-enable`)
+     - ppe_engine
+     - final, GDS and views
+     - +9.6 extracted
+     - 0.0
+     - +9.3 at FF
+     - 0
+     - 0 router violations
+     - 4,673.6, 25,990 cells
+   * - Engine sign-off, first run on the rebuild (:doc:`2026-12-27-rebuild-ring-scan-enable`)
+     - ppe_engine
+     - sign-off; failed on bench, gatesim, coverage, mutants (ring_busy still on the old ring rule) and record
+     - +9.56 (sign-off, SS)
+     - 0.0
+     - +9.27 at FF
+     - not applicable
+     - DRC and LVS pass
+     - 45.6% utilization
+   * - Engine sign-off on the rebuild with the bench on the new ring rule (:doc:`2026-12-27-rebuild-ring-scan-enable`)
+     - ppe_engine
+     - sign-off; failed only on VSS drop (0.71% against 0.5%), 27 checks passed
+     - +9.56 (sign-off, SS)
+     - 0.0
+     - +9.27 at FF
+     - not applicable
+     - DRC and LVS pass
+     - 45.6% utilization
+   * - Top rebuilt from synthesis by make at 0d3534e (:doc:`2026-12-27-rebuild-ring-scan-enable`)
+     - ppe_cluster
+     - global route; detailed route started, stopped at landing
+     - +4.0 on the global routes
+     - 0.0
+     - +30.0 at FF
+     - 0
+     - detailed route's first pass 22,558 router violations, stopped at landing
+     - 8,516.1, 54,191 cells
+   * - Revision B's engine ECO on the rebuilt engine (:doc:`2026-12-27-rebuild-ring-scan-enable`)
+     - ppe_engine_b
+     - ECO stage stopped at its own check
+     - not measured
+     - not measured
+     - not measured
+     - not applicable
+     - 0 router violations, 3 shorts with fixed clock leaves
+     - 140 cells added
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages
