@@ -1,5 +1,5 @@
 name,figure,value
-ppe_cluster,bench_header_interval_cycles,2.43
+ppe_cluster,bench_header_interval_cycles,2.69
 ppe_cluster,cell_area_um2,5826.59
 ppe_cluster,core_area_um2,252336
 ppe_cluster,die_area_um2,254552
@@ -13,22 +13,22 @@ ppe_cluster,setup_slack_ns,-0.00152
 ppe_cluster,synth_cells,19069
 ppe_cluster,timed_endpoints,39699
 ppe_cluster,wire_length_um,2.38389e+06
-ppe_engine,bench_header_interval_cycles,2.43
-ppe_engine,cell_area_um2,4669.52
+ppe_engine,bench_header_interval_cycles,2.69
+ppe_engine,cell_area_um2,4673.62
 ppe_engine,core_area_um2,20323.4
 ppe_engine,die_area_um2,20943.9
 ppe_engine,excepted_endpoints,0
-ppe_engine,exceptions,2
-ppe_engine,hold_slack_ns,0.003523
+ppe_engine,exceptions,1
+ppe_engine,hold_slack_ns,0.009267
 ppe_engine,period_ns,1.12
-ppe_engine,power_mw,24.5855
-ppe_engine,setup_slack_ns,0.012368
+ppe_engine,power_mw,25.7627
+ppe_engine,setup_slack_ns,0.00956
 ppe_engine,synth_cells,22354
-ppe_engine,timed_endpoints,30210
-ppe_engine,wire_length_um,284316
-ppe_engine_b,bench_header_interval_cycles,2.49
-ppe_engine_b,bench_result_latency_cycles,599.92
-ppe_engine_b,bench_result_latency_max_cycles,762
+ppe_engine,timed_endpoints,37311
+ppe_engine,wire_length_um,284647
+ppe_engine_b,bench_header_interval_cycles,2.71
+ppe_engine_b,bench_result_latency_cycles,684.86
+ppe_engine_b,bench_result_latency_max_cycles,761
 ppe_engine_b,cell_area_um2,4668.59
 ppe_engine_b,core_area_um2,20323.4
 ppe_engine_b,die_area_um2,20943.9
