@@ -123,8 +123,8 @@ engines are 16 to 18 ps later at 200 ps, and the global routes read 10.4 ps less
 b69c8b2, whose repairs also left scan_en untimed; which paths account for it was not traced.
 
 The detailed route started at 14:40 at 12 threads (about 18.5 GB). Its first pass ended with 22,558 violations in
-about 37 min (b69c8b2: 20,536 in 48 min on the earlier machine). It was stopped by its id at the landing of this
-session, so this build has no routed figures.
+about 37 min (b69c8b2: 20,536 in 48 min on the earlier machine), and its second pass read 7,268 at 80%. It was
+stopped by its id there, at the landing of this session, so this build has no routed figures.
 
 Revision B's engine
 -------------------
@@ -166,3 +166,6 @@ drop on the VSS rail of the row at y = 17.28 um, just below the east header bank
 19.44 um), rises along the row from 0.1 mV at x = 80 um to 4.96 mV at the east edge, while the rows beside it stay
 under 1 mV. That rail is fed from its west end only beside the bank, so the grid needs a connection to it there. That
 is a change to the engine's layout, which moves every level above it, and it was not made in this session.
+
+With that miss listed in signoff/pending, ``signoff run signoff/ppe_engine.toml --only ir`` reads the same figure and
+marks the check open.

@@ -475,7 +475,7 @@ the stage reaches them.
      - 0.0
      - +30.0 at FF
      - 0
-     - detailed route's first pass 22,558 router violations, stopped at landing
+     - detailed route's first pass 22,558 router violations, stopped at 80% of its second pass at 7,268
      - 8,516.1, 54,191 cells
    * - Revision B's engine ECO on the rebuilt engine (:doc:`2026-12-27-rebuild-ring-scan-enable`)
      - ppe_engine_b

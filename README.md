@@ -30,8 +30,9 @@ The top was built by make from 11:35 (every stamp matches the files of 0d3534e).
 and none over capacitance, and 54,191 cells (2,163 SLVT, 4.0%; 69.8% utilization). The stage took 2 h 54 min:
 1 h 28 min in the slew repair on the global routes (4,073 repeaters, each followed by a global route of the changed
 nets inside the resizer) and 1 h 13 min in the timing rounds on the global routes (2,564 hold cells in the first).
-Its detailed route started at 14:40 at 12 threads and ended its first pass with 22,558 violations in about 37 min. It
-was stopped by its id at the landing of this session, so the rebuild has no routed figures yet.
+Its detailed route started at 14:40 at 12 threads and ended its first pass with 22,558 violations in about 37 min,
+and its second pass read 7,268 at 80% when it was stopped by its id at the landing of this session, so the rebuild has
+no routed figures yet.
 
 The top's earlier builds and their sign-off runs are recorded in runs/ (runs/index.rst). The first full sign-off run
 of the top, on the build of 42d31ed, failed on slack, electrical limits, clock slew and port skew, one unbounded
