@@ -26,30 +26,6 @@ set_kit_rc
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
-proc read_parasitics {file} {
-  foreach corner $::corners {
-    read_spef -corner $corner $file
-  }
-}
-
-# the path that each change lengthens, at both corners
-proc reserve_report {stage} {
-  set pins {}
-  foreach pattern $::eco_reserve_pins {
-    lappend pins {*}[get_pins -quiet $pattern]
-  }
-  if {![llength $pins]} {
-    error "no pin matches $::eco_reserve_pins"
-  }
-  set text "$stage, $::eco_reserve_label\n"
-  foreach corner $::corners {
-    set path [lindex [find_timing_paths -to $pins -path_delay max -scenes $corner -group_path_count 1] 0]
-    append text [format "  setup %s  %8.1f ps  at %s\n" $corner [get_property $path slack] \
-      [get_full_name [get_property $path endpoint]]]
-  }
-  return $text
-}
-
 read_parasitics $start_spef
 read_built_constraints func
 read_parasitics $start_spef
@@ -713,87 +689,45 @@ foreach net $fixed_nets {
 if {[info exists eco_route_threads]} {
   set_thread_count $eco_route_threads
 }
-detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step $drc_report_step -verbose 1
+set drc_report $out/reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step $drc_report_step -verbose 1
 set_thread_count $::env(THREADS)
 set violations [drt::detailed_route_num_drvs]
 foreach net $fixed_nets {
   set_wire_type $net ROUTED
 }
+set shorts [fixed_shorts $block $fixed_nets]
 
-# a short between a routed net and a fixed one stops the stage
-set fixed_names {}
-foreach net $fixed_nets {
-  dict set fixed_names [$net getName] 1
-}
-set routed_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $fixed_names [$net getName]] && [$net getWire] ne "NULL"} {
-    lappend routed_nets $net
-  }
-}
-set shorts [frozen_shorts $routed_nets $fixed_nets]
-
-# The router moves the wires of nets beside the ones it routes. Such neighbours are counted and listed, but an
-# untouched clock, supply or port net whose wires changed stops the stage.
-set changes [untouched_changes $block $wires_before $touched]
-set frozen_changed [frozen_changes $changes]
-
-fill_rows
-global_connect
-check_placement -verbose
-
-set text "functional ECO on revision A's routed database\n"
-append text [format "  register inputs changed     %d\n" $endpoints]
-append text [format "  registers added             %d\n" [llength $registers_added]]
-append text [format "  registers removed           %d\n" [llength $removed_registers]]
-append text [format "  cells added                 %d\n" [dict size $created_cells]]
-append text [format "  dead cells swept            %d\n" $swept]
-append text [format "  registers joined to chains  %d\n" $chained]
-append text [format "  nets routed again           %d\n" $destroyed]
-append text [format "  nets held fixed             %d\n" [llength $fixed_nets]]
-append text [format "  clock, supply or port nets rerouted %d\n" [llength $frozen_changed]]
-append text [format "  neighbours rerouted         %d\n" [llength [dict get $changes neighbour]]]
-append text [format "  router violations           %d\n" $violations]
-append text [format "  shorts with fixed nets      %d\n" [llength $shorts]]
-append text [format "  new cells resized           %d\n" $resized]
+set counts [list endpoints $endpoints registers_added [llength $registers_added] \
+  registers_removed [llength $removed_registers] cells_added [dict size $created_cells] swept $swept chained $chained \
+  rerouted $destroyed resized $resized]
 if {[dict size $free_drivers]} {
-  append text [format "  revision A cells resized    %d\n" [dict size $resized_drivers]]
+  lappend counts drivers_resized [dict size $resized_drivers]
 }
 if {[info exists eco_split_distance]} {
-  append text [format "  nets split for new loads    %d\n" $split]
-}
-foreach short $shorts {
-  append text "  short $short\n"
-}
-foreach item $frozen_changed {
-  append text "  rerouted $item\n"
-}
-append text "neighbours rerouted by the router\n"
-foreach name [lsort [dict get $changes neighbour]] {
-  append text "  $name\n"
-}
-write_report eco_summary.txt $text
-write_report eco_area.txt [area_report "ECO"]
-if {[catch {check_untouched $changes} message]} {
-  save_stage eco_failed
-  error $message
-}
-if {$violations} {
-  save_stage eco_failed
-  error "the ECO route left $violations violations, see $out/reports/eco_drc.rpt"
-}
-if {[llength $shorts]} {
-  save_stage eco_failed
-  error "[llength $shorts] shorts between routed and fixed nets, first [lindex $shorts 0]"
+  lappend counts split $split
 }
 
-# The database is written ahead of extraction, which drops the router's patches. Timing reads the extracted wires
-# back, since the extractor alone does not annotate the timer.
-save_stage eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out/eco.spef
-read_parasitics $out/eco.spef
-write_report eco_timing_after.txt "[corner_report "revision B, routed and extracted"][reserve_report "revision B"]"
-report_checks -to [get_pins $eco_reserve_pins] -path_delay max -scenes SS -format full_clock_expanded \
-  > $out/reports/eco_reserve_after.txt
+# A fixed net in a short is routed again as an ordinary net in a new session (flow/lib/eco_reroute.tcl, the stage's
+# next command), from the database and the lists saved here. The router takes such a net up in its own model and does
+# not write it back, and a second route in this session reuses that model and left the freed nets without wires.
+if {[dict size $shorts]} {
+  set clock_nets [clock_network $block]
+  set freed {}
+  foreach pair [dict keys $shorts] {
+    set name [lindex $pair 1]
+    dict set freed $name [expr {[dict exists $clock_nets $name] ? "clock" : "port"}]
+  }
+  save_stage eco_shorted
+  set channel [open $out/eco_reroute.txt w]
+  puts $channel [list freed $freed touched [dict keys $touched] fixed [lmap net $fixed_nets {$net getName}] \
+    violations $violations shorts [dict values $shorts] counts $counts]
+  close $channel
+  puts "[dict size $shorts] shorts with fixed nets, [dict size $freed] of them routed again in a new session"
+  foreach short [dict values $shorts] {
+    puts "  short $short"
+  }
+} else {
+  set freed {}
+  source flow/lib/eco_result.tcl
+}

@@ -272,9 +272,9 @@ proc wire_rects {net} {
   return $rects
 }
 
-# Wires of the routed nets that overlap wires of the frozen nets, on any layer. The router can take up a fixed net
-# in its own model to clear a violation and then not write that net back, which leaves a short that it does not
-# count.
+# Wires of the routed nets that overlap wires of the frozen nets, on any layer, by the pair of nets with the first
+# place of each. The router can take up a fixed net in its own model to clear a violation and then not write that net
+# back, which leaves a short that it does not count.
 proc frozen_shorts {routed frozen} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set bin $units
@@ -300,9 +300,9 @@ proc frozen_shorts {routed frozen} {
           foreach other [dict get $bins "$layer $i $j"] {
             lassign $other name ox1 oy1 ox2 oy2
             if {$x1 <= $ox2 && $ox1 <= $x2 && $y1 <= $oy2 && $oy1 <= $y2} {
-              set key "[$net getName] and $name"
+              set key [list [$net getName] $name]
               if {![dict exists $shorts $key]} {
-                dict set shorts $key [format "%s on %s at (%.3f, %.3f) um" $key $layer \
+                dict set shorts $key [format "%s and %s on %s at (%.3f, %.3f) um" [$net getName] $name $layer \
                   [expr {double(max($x1, $ox1)) / $units}] [expr {double(max($y1, $oy1)) / $units}]]
               }
             }
@@ -311,5 +311,62 @@ proc frozen_shorts {routed frozen} {
       }
     }
   }
-  return [dict values $shorts]
+  return $shorts
+}
+
+# shorts between the routed nets and the fixed ones
+proc fixed_shorts {block fixed} {
+  set names {}
+  foreach net $fixed {
+    dict set names [$net getName] 1
+  }
+  set routed {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $names [$net getName]] && [$net getWire] ne "NULL"} {
+      lappend routed $net
+    }
+  }
+  return [frozen_shorts $routed $fixed]
+}
+
+# signal nets of two pins or more, ports included, that have no wires
+proc unwired_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc check_wired {names} {
+  if {[llength $names]} {
+    error "[llength $names] nets of two pins or more have no wires, first [lindex $names 0]"
+  }
+}
+
+proc read_parasitics {file} {
+  foreach corner $::corners {
+    read_spef -corner $corner $file
+  }
+}
+
+# the path that each change lengthens, at both corners
+proc reserve_report {stage} {
+  set pins {}
+  foreach pattern $::eco_reserve_pins {
+    lappend pins {*}[get_pins -quiet $pattern]
+  }
+  if {![llength $pins]} {
+    error "no pin matches $::eco_reserve_pins"
+  }
+  set text "$stage, $::eco_reserve_label\n"
+  foreach corner $::corners {
+    set path [lindex [find_timing_paths -to $pins -path_delay max -scenes $corner -group_path_count 1] 0]
+    append text [format "  setup %s  %8.1f ps  at %s\n" $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  return $text
 }

@@ -43,7 +43,7 @@ foreach point $points {
 }
 $encoder end
 set shorts [frozen_shorts [list $copy] [list $leaf]]
-puts "eco_wires: [llength $shorts] short, [join $shorts {; }]"
+puts "eco_wires: [dict size $shorts] short, [join [dict values $shorts] {; }]"
 odb::dbNet_destroy $copy
 
 # a plain neighbour is counted and passes
