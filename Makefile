@@ -382,8 +382,8 @@ ENGINE_B := build/ppe_engine_b
 CLUSTER_B := build/ppe_cluster_b
 ENGINE_A_START ?= build/ppe_engine/final
 CLUSTER_A_START ?= build/ppe_cluster/final
-ECO_SCRIPTS := flow/lib/eco_function.tcl flow/lib/eco_wires.tcl flow/lib/eco_json.tcl flow/lib/chains.tcl flow/lib/corners.tcl \
-  flow/lib/stage.tcl flow/lib/kit.tcl scripts/eco_diff.py
+ECO_SCRIPTS := flow/lib/eco_function.tcl flow/lib/eco_reroute.tcl flow/lib/eco_result.tcl flow/lib/eco_wires.tcl \
+  flow/lib/eco_json.tcl flow/lib/chains.tcl flow/lib/corners.tcl flow/lib/stage.tcl flow/lib/kit.tcl scripts/eco_diff.py
 ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_PATCH := patch -p1 --fuzz=0 --batch --no-backup-if-mismatch
 # each step's wall time is added to the level's times.txt
@@ -418,14 +418,19 @@ $(CLUSTER_B)/synth.v: $(CLUSTER_B)/rtl.stamp FORCE
 	$(call eco_time,synth,$(CLUSTER_B)) $(MAKE) --no-print-directory BLOCK=ppe_cluster_b BUILD=$(CLUSTER_B) THREADS=$(ECO_THREADS) \
 	  RTL="$(patsubst rtl/%,$(CLUSTER_B)/rtl/%,$(RTL))" synth
 
-# both netlists as Yosys JSON, then the patch and its route on revision A's database
+# Both netlists as Yosys JSON, then the patch and its route on revision A's database. A route that shorts a fixed net
+# leaves eco_reroute.txt, and a second session routes again with that net freed.
 define eco_stage
 	@mkdir -p $(2)/logs $(2)/reports
+	@rm -f $(2)/eco_reroute.txt
 	BLOCK=$(1) ECO_NETLIST=$(3).v ECO_JSON=$(2)/eco_before.json yosys -q -c flow/lib/eco_json.tcl
 	BLOCK=$(1) ECO_NETLIST=$(2)/synth.v ECO_JSON=$(2)/eco_after.json yosys -q -c flow/lib/eco_json.tcl
 	BLOCK=$(1) BUILD=$(2) THREADS=$(ECO_THREADS) ECO_SETTINGS=$(4) ECO_START=$(3).odb ECO_START_SPEF=$(3).spef \
 	  ECO_BEFORE_JSON=$(2)/eco_before.json ECO_AFTER_JSON=$(2)/eco_after.json \
 	  $(call eco_time,eco,$(2)) $(ECO_OPENROAD) -log $(2)/logs/eco.log flow/lib/eco_function.tcl
+	if [ -f $(2)/eco_reroute.txt ]; then \
+	  BLOCK=$(1) BUILD=$(2) THREADS=$(ECO_THREADS) ECO_SETTINGS=$(4) ECO_START=$(3).odb \
+	  $(call eco_time,eco reroute,$(2)) $(ECO_OPENROAD) -log $(2)/logs/eco_reroute.log flow/lib/eco_reroute.tcl; fi
 endef
 
 $(ENGINE_B)/eco.odb: $(ENGINE_B)/synth.v $(ECO_SCRIPTS) flow/ppe_engine_b/eco.tcl
