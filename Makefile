@@ -484,8 +484,8 @@ eco-count-bad:
 	@grep -q "eco_count: FAIL, 301 cells added or moved" build/eco-count-bad/count.log || { echo "eco_count gave no verdict on $(ECO_BAD)"; exit 1; }
 	@echo "eco_count failed on $(ECO_BAD) as expected"
 
-# the ECO's wire checks must find a copy of a clock wire on another net, count a plain net that lost its wires and fail
-# on a clock net that did
+# the ECO's wire checks must find a copy of a clock wire on another net, count a plain net that lost its wires, stop on
+# that net left without any and fail on a clock net that lost its wires
 WIRES_BAD := tests/cases/eco_wires_bad
 eco-wires-bad:
 	@mkdir -p build/eco-wires-bad
@@ -494,6 +494,8 @@ eco-wires-bad:
 	  echo "the wire comparison passed $(WIRES_BAD)"; exit 1; fi
 	@grep -q "^eco_wires: 1 short, eco_wires_copy and clknet" build/eco-wires-bad/check.log || { echo "the short check missed the copied wire"; exit 1; }
 	@grep -q "^eco_wires: 1 neighbour rerouted" build/eco-wires-bad/check.log || { echo "the wire comparison did not count the plain net"; exit 1; }
+	@grep -q "^eco_wires: 1 nets of two pins or more have no wires, first " build/eco-wires-bad/check.log \
+	  || { echo "the wiring check missed the plain net without wires"; exit 1; }
 	@grep -q "1 clock, supply or port nets that the change did not touch were routed again, first .* (clock)" \
 	  build/eco-wires-bad/check.log || { echo "the wire comparison gave no verdict on $(WIRES_BAD)"; exit 1; }
 	@echo "the wire checks failed on $(WIRES_BAD) as expected"

@@ -1,5 +1,5 @@
 # a register's data net and its clock leaf lose their wires in a routed database, as if the router had moved them,
-# after a net of its own has taken a copy of one of the leaf's wires
+# after a net of its own has taken a copy of one of the leaf's wires. The data net is left without any.
 source flow/lib/stage.tcl
 source flow/lib/chains.tcl
 source flow/lib/eco_wires.tcl
@@ -51,6 +51,13 @@ odb::dbWire_destroy [$data getWire]
 set changes [untouched_changes $block $before {}]
 puts "eco_wires: [llength [dict get $changes neighbour]] neighbour rerouted, [dict get $changes neighbour]"
 check_untouched $changes
+
+# the net left without wires stops the wiring check
+set unwired [unwired_nets $block]
+if {![catch {check_wired $unwired} message]} {
+  error "the wiring check passed [$data getName] without wires"
+}
+puts "eco_wires: $message"
 
 # the clock leaf stops the check
 odb::dbWire_destroy [$leaf getWire]
