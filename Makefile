@@ -383,7 +383,8 @@ CLUSTER_B := build/ppe_cluster_b
 ENGINE_A_START ?= build/ppe_engine/final
 CLUSTER_A_START ?= build/ppe_cluster/final
 ECO_SCRIPTS := flow/lib/eco_function.tcl flow/lib/eco_reroute.tcl flow/lib/eco_result.tcl flow/lib/eco_wires.tcl \
-  flow/lib/eco_json.tcl flow/lib/chains.tcl flow/lib/corners.tcl flow/lib/stage.tcl flow/lib/kit.tcl scripts/eco_diff.py
+  flow/lib/eco_drc.tcl flow/lib/eco_json.tcl flow/lib/chains.tcl flow/lib/corners.tcl flow/lib/stage.tcl flow/lib/kit.tcl \
+  scripts/eco_diff.py
 ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_PATCH := patch -p1 --fuzz=0 --batch --no-backup-if-mismatch
 # each step's wall time is added to the level's times.txt

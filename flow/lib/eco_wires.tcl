@@ -329,6 +329,172 @@ proc fixed_shorts {block fixed} {
   return [frozen_shorts $routed $fixed]
 }
 
+# nets whose wires differ from the start, new nets included
+proc rewired_nets {block before} {
+  set names {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![dict exists $before $name] || [wire_signature $net] ne [dict get $before $name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Boxes for the router's rule checker around rectangles given as x1 y1 x2 y2 in database units. The rectangles are
+# gathered on a grid of cells size units wide, and each box holds one cell's share of them with margin units around
+# it, since the checker's memory grows with the area of a box.
+proc grid_windows {rects margin size} {
+  set cells {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    for {set i [expr {$x1 / $size}]} {$i <= max($x1, $x2 - 1) / $size} {incr i} {
+      for {set j [expr {$y1 / $size}]} {$j <= max($y1, $y2 - 1) / $size} {incr j} {
+        set box [list [expr {max($x1, $i * $size)}] [expr {max($y1, $j * $size)}] \
+          [expr {min($x2, ($i + 1) * $size)}] [expr {min($y2, ($j + 1) * $size)}]]
+        if {[dict exists $cells "$i $j"]} {
+          lassign [dict get $cells "$i $j"] cx1 cy1 cx2 cy2
+          set box [list [expr {min($cx1, [lindex $box 0])}] [expr {min($cy1, [lindex $box 1])}] \
+            [expr {max($cx2, [lindex $box 2])}] [expr {max($cy2, [lindex $box 3])}]]
+        }
+        dict set cells "$i $j" $box
+      }
+    }
+  }
+  set windows {}
+  foreach box [dict values $cells] {
+    lassign $box x1 y1 x2 y2
+    lappend windows [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  }
+  return $windows
+}
+
+proc net_windows {block names margin size} {
+  set rects {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the routed database has no net $name"
+    }
+    foreach rect [wire_rects $net] {
+      lappend rects [lrange $rect 1 end]
+    }
+  }
+  return [grid_windows $rects $margin $size]
+}
+
+# markers of a report of the router's rule checker, each a dict of rule, layer, sources and box in um
+proc read_markers {file block} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set markers {}
+  set expected rule
+  set number 0
+  set place {^\s*bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) - \(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) on Layer (\S+)$}
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq ""} continue
+    if {$expected eq "rule" && [regexp {^violation type: (.+)$} $line -> rule]} {
+      set marker [dict create rule [string trim $rule]]
+      set expected sources
+    } elseif {$expected eq "sources" && [regexp {^\s*srcs:(.*)$} $line -> text]} {
+      set sources {}
+      foreach source [regexp -all -inline {\S+} $text] {
+        if {![regexp {^(net|inst|iterm|bterm|obstruction):(.*)$} $source -> kind name]} {
+          error "$file line $number: source $source cannot be read"
+        }
+        if {$kind eq "net" && [$block findNet $name] eq "NULL"} {
+          error "$file line $number: net $name is not in the database"
+        }
+        lappend sources $source
+      }
+      dict set marker sources $sources
+      set expected place
+    } elseif {$expected eq "place" && [regexp {^\s*(comment|congestion information):} $line]} {
+    } elseif {$expected eq "place" && [regexp $place $line -> x1 y1 x2 y2 layer]} {
+      dict set marker layer $layer
+      dict set marker box [list $x1 $y1 $x2 $y2]
+      lappend markers $marker
+      set expected rule
+    } else {
+      error "$file line $number cannot be read: $line"
+    }
+  }
+  if {$expected ne "rule"} {
+    error "$file ends inside a marker"
+  }
+  return $markers
+}
+
+proc marker_nets {marker} {
+  set names {}
+  foreach source [dict get $marker sources] {
+    if {[string match net:* $source]} {
+      lappend names [string range $source 4 end]
+    }
+  }
+  return $names
+}
+
+proc marker_text {marker} {
+  lassign [dict get $marker box] x1 y1 x2 y2
+  set names [lmap source [dict get $marker sources] {regsub {^net:} $source {}}]
+  return [format "%s on %s, %s at (%.3f, %.3f) um" [dict get $marker rule] [dict get $marker layer] \
+    [join $names " and "] [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+}
+
+# The router's rule checker in windows of a written database, in a session of its own (flow/lib/eco_drc.tcl), since
+# a session that has routed checks the router's own model of the wires rather than the database. The result holds
+# the number of windows, of markers found, and the markers found again with the checker's tiles moved.
+proc window_check {db windows margin size prefix} {
+  set channel [open $prefix.windows w]
+  puts $channel [join $windows "\n"]
+  close $channel
+  file delete $prefix.result
+  set ::env(ECO_DRC_DB) $db
+  set ::env(ECO_DRC_WINDOWS) $prefix.windows
+  set ::env(ECO_DRC_REPORT) $prefix
+  set ::env(ECO_DRC_MARGIN) $margin
+  set ::env(ECO_DRC_SIZE) $size
+  if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/eco_drc.tcl >& $prefix.log}]} {
+    error "the rule check in [llength $windows] windows stopped, see $prefix.log"
+  }
+  set channel [open $prefix.result]
+  set result [read $channel]
+  close $channel
+  foreach key {windows found markers} {
+    if {![dict exists $result $key]} {
+      error "$prefix.result has no $key"
+    }
+  }
+  if {[dict get $result windows] != [llength $windows]} {
+    error "the rule check covered [dict get $result windows] of [llength $windows] windows"
+  }
+  return $result
+}
+
+# fixed nets in markers, each with the first marker that it is in
+proc fixed_markers {markers fixed} {
+  set found {}
+  foreach marker $markers {
+    foreach name [marker_nets $marker] {
+      if {[dict exists $fixed $name] && ![dict exists $found $name]} {
+        dict set found $name [marker_text $marker]
+      }
+    }
+  }
+  return $found
+}
+
+proc check_markers {markers} {
+  if {[llength $markers]} {
+    set first [marker_text [lindex $markers 0]]
+    error "[llength $markers] rule markers in the windows around the routed nets, first $first"
+  }
+}
+
 # signal nets of two pins or more, ports included, that have no wires
 proc unwired_nets {block} {
   set names {}
