@@ -698,6 +698,21 @@ foreach net $fixed_nets {
 }
 set shorts [fixed_shorts $block $fixed_nets]
 
+# The router counts no violation against a fixed wire, and it left a corner of a fixed clock wire too close to a
+# routed one. Its rule checker runs again on the written database, in windows around every net whose wires changed,
+# and a fixed net in one of its markers is routed again as a fixed net in a short is.
+save_stage eco_routed
+set drawn [lsort -unique [concat [dict keys $touched] [rewired_nets $block $wires_before]]]
+set drc_margin [expr {int($eco_drc_margin * $units)}]
+set drc_window [expr {int($eco_drc_window * $units)}]
+set drc [window_check $out/eco_routed.odb [net_windows $block $drawn $drc_margin $drc_window] $drc_margin $drc_window \
+  $out/reports/eco_window]
+set fixed_names {}
+foreach net $fixed_nets {
+  dict set fixed_names [$net getName] 1
+}
+set marked [fixed_markers [dict get $drc markers] $fixed_names]
+
 set counts [list endpoints $endpoints registers_added [llength $registers_added] \
   registers_removed [llength $removed_registers] cells_added [dict size $created_cells] swept $swept chained $chained \
   rerouted $destroyed resized $resized]
@@ -708,24 +723,29 @@ if {[info exists eco_split_distance]} {
   lappend counts split $split
 }
 
-# A fixed net in a short is routed again as an ordinary net in a new session (flow/lib/eco_reroute.tcl, the stage's
-# next command), from the database and the lists saved here. The router takes such a net up in its own model and does
-# not write it back, and a second route in this session reuses that model and left the freed nets without wires.
-if {[dict size $shorts]} {
+# A fixed net in a short or a rule marker is routed again as an ordinary net in a new session
+# (flow/lib/eco_reroute.tcl, the stage's next command), from the database and the lists saved here. The router takes
+# such a net up in its own model and does not write it back, and a second route in this session reuses that model and
+# left the freed nets without wires.
+if {[dict size $shorts] || [dict size $marked]} {
   set clock_nets [clock_network $block]
   set freed {}
-  foreach pair [dict keys $shorts] {
-    set name [lindex $pair 1]
+  foreach name [concat [lmap pair [dict keys $shorts] {lindex $pair 1}] [dict keys $marked]] {
     dict set freed $name [expr {[dict exists $clock_nets $name] ? "clock" : "port"}]
   }
   save_stage eco_shorted
   set channel [open $out/eco_reroute.txt w]
   puts $channel [list freed $freed touched [dict keys $touched] fixed [lmap net $fixed_nets {$net getName}] \
-    violations $violations shorts [dict values $shorts] counts $counts]
+    violations $violations shorts [dict values $shorts] \
+    markers [lmap marker [dict get $drc markers] {marker_text $marker}] counts $counts]
   close $channel
-  puts "[dict size $shorts] shorts with fixed nets, [dict size $freed] of them routed again in a new session"
+  puts "[dict size $shorts] shorts with fixed nets and [dict size $marked] fixed nets in rule markers,\
+    [dict size $freed] fixed nets routed again in a new session"
   foreach short [dict values $shorts] {
     puts "  short $short"
+  }
+  dict for {name text} $marked {
+    puts "  marker $text"
   }
 } else {
   set freed {}

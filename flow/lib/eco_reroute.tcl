@@ -13,14 +13,15 @@ set block [ord::get_db_block]
 set channel [open $out/eco_reroute.txt]
 set saved [read $channel]
 close $channel
-foreach key {freed touched fixed violations shorts counts} {
+foreach key {freed touched fixed violations shorts markers counts} {
   if {![dict exists $saved $key]} {
     error "$out/eco_reroute.txt has no $key"
   }
 }
 set freed [dict get $saved freed]
 set counts [dict get $saved counts]
-set first_route [dict create violations [dict get $saved violations] shorts [dict get $saved shorts]]
+set first_route [dict create violations [dict get $saved violations] shorts [dict get $saved shorts] \
+  markers [dict get $saved markers]]
 set touched {}
 foreach name [dict get $saved touched] {
   dict set touched $name 1
@@ -63,6 +64,15 @@ set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(ECO_START)
 set wires_before [wire_signatures [[$start_db getChip] getBlock]]
 odb::dbDatabase_destroy $start_db
+
+# the router's rule checker again around every net whose wires changed, as after the first route
+save_stage eco_routed
+set units [$block getDbUnitsPerMicron]
+set drawn [lsort -unique [concat [dict keys $touched] [dict keys $freed] [rewired_nets $block $wires_before]]]
+set drc_margin [expr {int($eco_drc_margin * $units)}]
+set drc_window [expr {int($eco_drc_window * $units)}]
+set drc [window_check $out/eco_routed.odb [net_windows $block $drawn $drc_margin $drc_window] $drc_margin $drc_window \
+  $out/reports/eco_reroute_window]
 
 # timing of the result
 read_built_constraints func

@@ -31,9 +31,14 @@ append text [format "  neighbours rerouted         %d\n" [llength [dict get $cha
 append text [format "  router violations           %d\n" $violations]
 append text [format "  shorts with fixed nets      %d\n" [dict size $shorts]]
 append text [format "  nets left without wires     %d\n" [llength $unwired]]
+append text [format "  windows checked for rules   %d\n" [dict get $drc windows]]
+append text [format "  rule markers in the windows %d\n" [llength [dict get $drc markers]]]
+append text [format "  tile edge markers set aside %d\n" \
+  [expr {[dict get $drc found] - [llength [dict get $drc markers]]}]]
 if {[dict size $freed]} {
   append text [format "  first route violations      %d\n" [dict get $first_route violations]]
   append text [format "  first route shorts          %d\n" [llength [dict get $first_route shorts]]]
+  append text [format "  first route rule markers    %d\n" [llength [dict get $first_route markers]]]
   append text [format "  fixed nets freed for a second route %d\n" [dict size $freed]]
 }
 append text [format "  new cells resized           %d\n" [dict get $counts resized]]
@@ -46,12 +51,18 @@ if {[dict exists $counts split]} {
 foreach short [dict values $shorts] {
   append text "  short $short\n"
 }
+foreach marker [dict get $drc markers] {
+  append text "  marker [marker_text $marker]\n"
+}
 foreach item $frozen_changed {
   append text "  rerouted $item\n"
 }
 if {[dict size $freed]} {
   foreach short [dict get $first_route shorts] {
     append text "  first route short $short\n"
+  }
+  foreach marker [dict get $first_route markers] {
+    append text "  first route marker $marker\n"
   }
   foreach item $freed_changed {
     append text "  freed $item\n"
@@ -77,6 +88,10 @@ if {$violations} {
 if {[dict size $shorts]} {
   save_stage eco_failed
   error "[dict size $shorts] shorts between routed and fixed nets, first [lindex [dict values $shorts] 0]"
+}
+if {[catch {check_markers [dict get $drc markers]} message]} {
+  save_stage eco_failed
+  error $message
 }
 if {[catch {check_wired $unwired} message]} {
   save_stage eco_failed

@@ -18,3 +18,6 @@ set eco_register_drives {1 2 3 4}
 set eco_resize_drivers 1
 # the ring's registers lie across the level from the limit's write decode
 set eco_split_distance 40
+# the router's rule checker runs again on the routed nets' wires, gathered on a 10 um grid with 1 um around them
+set eco_drc_window 10
+set eco_drc_margin 1.0

@@ -14,3 +14,6 @@ set eco_reroute_nets {
   _04874_ _06899_ net4475 net4168 _01802_
   {clknet_leaf_1_g_context\[0\].u_context.u_cg_window_high.gated_clk}
 }
+# the router's rule checker runs again on the routed nets' wires, gathered on a 10 um grid with 1 um around them
+set eco_drc_window 10
+set eco_drc_margin 1.0
