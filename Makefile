@@ -375,7 +375,8 @@ signoff-handoff:
 # Revision B: each change is a patch on a copy of the RTL and a functional ECO on revision A's routed database.
 # Revision A's databases are read by the recipes and never named as prerequisites, so nothing here rebuilds them. The
 # top's start can be pointed at a copy (CLUSTER_A_START) while revision A's top is rebuilt.
-.PHONY: eco-engine-b eco-cluster-b views-cluster-b eco-count-engine-b eco-count-cluster-b eco-count-bad eco-wires-bad eco-diff-bad
+.PHONY: eco-engine-b eco-cluster-b views-cluster-b eco-count-engine-b eco-count-cluster-b eco-count-bad eco-wires-bad eco-drc-bad \
+  eco-diff-bad
 ECO_THREADS ?= 4
 ECO_LIMIT ?= 300
 ENGINE_B := build/ppe_engine_b
@@ -500,6 +501,23 @@ eco-wires-bad:
 	@grep -q "1 clock, supply or port nets that the change did not touch were routed again, first .* (clock)" \
 	  build/eco-wires-bad/check.log || { echo "the wire comparison gave no verdict on $(WIRES_BAD)"; exit 1; }
 	@echo "the wire checks failed on $(WIRES_BAD) as expected"
+
+# the window check must find a routed wire's corner too close to a fixed clock wire, free that clock net and stop, and
+# its report reader must stop on a line that it does not know
+DRC_BAD := tests/cases/eco_drc_bad
+eco-drc-bad:
+	@mkdir -p build/eco-drc-bad/reports
+	BLOCK=ppe_engine BUILD=build/eco-drc-bad THREADS=1 ECO_START=$(ENGINE_A_START).odb \
+	  openroad -no_init -exit -threads 1 $(DRC_BAD)/corner_wire.tcl >build/eco-drc-bad/corner.log 2>&1
+	@if BLOCK=ppe_engine BUILD=build/eco-drc-bad THREADS=2 tclsh $(DRC_BAD)/check_windows.tcl \
+	  >build/eco-drc-bad/check.log 2>&1; then echo "the window check passed $(DRC_BAD)"; exit 1; fi
+	@grep -q "^eco_drc: frees u_window_load.data_clk for Corner Spacing on M4, _00104_ and u_window_load.data_clk at " \
+	  build/eco-drc-bad/check.log || { echo "the window check did not free the clock net"; exit 1; }
+	@grep -q "^eco_drc: build/eco-drc-bad/window_changed.rpt line 3 cannot be read: " build/eco-drc-bad/check.log \
+	  || { echo "the report reader passed a line that it does not know"; exit 1; }
+	@grep -q "^1 rule markers in the windows around the routed nets, first Corner Spacing on M4, _00104_ and u_window_load.data_clk at " \
+	  build/eco-drc-bad/check.log || { echo "the window check gave no verdict on $(DRC_BAD)"; exit 1; }
+	@echo "the window check failed on $(DRC_BAD) as expected"
 
 # The diff must find the input of hidden_reg, which changes only at address 16'h000C, which no pattern reaches. It
 # must also prove the input of same_reg unchanged and reuse revision A's decode of 16'h000B.
