@@ -718,3 +718,14 @@ Interface and programming model chapter, section Revision B.
 Revision A is the frozen design. Revision B adds ECO 1 in the engine and ECO 2 in the top, each as a script on
 revision A's routed database with its RTL change as a patch. Revision B is signed off as ppe_engine_b and
 ppe_cluster_b against the same limits, and both revisions ship.
+
+An ECO's detailed route works on the changed nets, with every untouched clock and port net held fixed. The router
+counts no violation against a fixed wire, so after the route the ECO checks the written database on its own: shorts
+between routed and fixed wires over the whole level, and the router's rule checker in windows around every net whose
+wires differ from revision A (a 10 um grid with a 1 um margin). The checker reports false markers where the edge of
+one of its tiles parts a via from its wire, so a marker counts only if it is found again with the tile edges moved by
+half a tile. A clock or port net in a short or marker is routed again in a second session as an ordinary net, with
+every other frozen net still fixed, because a second route in the same session reuses the router's model and left
+those nets without wires. The stage then stops on any short, marker or router violation left, and on any signal net
+of two pins or more that has no wire. A clock leaf routed again may change its wires. Its cells, their places and its
+sinks stay as frozen.
