@@ -597,6 +597,9 @@ The cluster has one supply pair, VDD and VSS.
        and M9 mesh
      - M9 at the bump sites
 
+In the engine the rows stop 2.16 um short of each macro, and the grid's keep-out around a macro ends half a row
+inside that, so that the rail on the edge of the last row has vias up to every strap above it.
+
 The drop analysis feeds each rail at the chip's bump sites over the cluster, at a 50 um pitch for each rail, with each
 bump taken as a 16 um pad on the M9 straps under it. It never feeds every strap. The static drop limit of 3% on each rail
 is shared out between the levels, since their drops add.

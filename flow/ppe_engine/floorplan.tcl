@@ -183,7 +183,11 @@ add_pdn_stripe -grid core -layer M6 -width [lindex $m6_strap 0] -spacing [lindex
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
+# The rows stop a halo short of the banks, so the rail on the last row's edge lies on the halo's line. With the
+# grid's halo equal to the rows' one, that rail got no vias up to the straps beside the east bank and its VSS dropped
+# by 0.71% at the far end. The grid's halo ends half a row closer to the macros.
+set grid_halo_y [expr {$macro_halo - 0.135}]
+define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE -halo [list $macro_halo $grid_halo_y $macro_halo $grid_halo_y]
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
