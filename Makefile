@@ -421,15 +421,24 @@ $(CLUSTER_B)/synth.v: $(CLUSTER_B)/rtl.stamp FORCE
 	  RTL="$(patsubst rtl/%,$(CLUSTER_B)/rtl/%,$(RTL))" synth
 
 # Both netlists as Yosys JSON, then the patch and its route on revision A's database. A route that shorts a fixed net
-# leaves eco_reroute.txt, and a second session routes again with that net freed.
+# leaves eco_reroute.txt, and a second session routes again with that net freed. A route that stops on a pin without
+# an access point (DRT-1231) is started again from revision A's database, at most twice, with that pin's net routed
+# again as well.
 define eco_stage
 	@mkdir -p $(2)/logs $(2)/reports
-	@rm -f $(2)/eco_reroute.txt
+	@rm -f $(2)/eco_reroute.txt $(2)/eco_access_pins.txt
 	BLOCK=$(1) ECO_NETLIST=$(3).v ECO_JSON=$(2)/eco_before.json yosys -q -c flow/lib/eco_json.tcl
 	BLOCK=$(1) ECO_NETLIST=$(2)/synth.v ECO_JSON=$(2)/eco_after.json yosys -q -c flow/lib/eco_json.tcl
-	BLOCK=$(1) BUILD=$(2) THREADS=$(ECO_THREADS) ECO_SETTINGS=$(4) ECO_START=$(3).odb ECO_START_SPEF=$(3).spef \
-	  ECO_BEFORE_JSON=$(2)/eco_before.json ECO_AFTER_JSON=$(2)/eco_after.json \
-	  $(call eco_time,eco,$(2)) $(ECO_OPENROAD) -log $(2)/logs/eco.log flow/lib/eco_function.tcl
+	for attempt in 1 2 3; do \
+	  if BLOCK=$(1) BUILD=$(2) THREADS=$(ECO_THREADS) ECO_SETTINGS=$(4) ECO_START=$(3).odb ECO_START_SPEF=$(3).spef \
+	    ECO_BEFORE_JSON=$(2)/eco_before.json ECO_AFTER_JSON=$(2)/eco_after.json \
+	    $(call eco_time,eco,$(2)) $(ECO_OPENROAD) -log $(2)/logs/eco.log flow/lib/eco_function.tcl; then break; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $(2)/logs/eco.log); \
+	  if [ -z "$$pin" ] || [ $$attempt = 3 ]; then exit 1; fi; \
+	  cp $(2)/logs/eco.log $(2)/logs/eco_attempt_$$attempt.log; \
+	  echo "ECO route stopped on $$pin without an access point, which attempt $$((attempt + 1)) routes again"; \
+	  echo "$$pin" >>$(2)/eco_access_pins.txt; \
+	done
 	if [ -f $(2)/eco_reroute.txt ]; then \
 	  BLOCK=$(1) BUILD=$(2) THREADS=$(ECO_THREADS) ECO_SETTINGS=$(4) ECO_START=$(3).odb \
 	  $(call eco_time,eco reroute,$(2)) $(ECO_OPENROAD) -log $(2)/logs/eco_reroute.log flow/lib/eco_reroute.tcl; fi

@@ -667,8 +667,26 @@ global_route -end_incremental
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 
 # The router can stop on a pin without an access point on a net that the change did not touch (DRT-1231). Those
-# nets are routed again too, listed in the level's ECO settings.
-foreach name $eco_reroute_nets {
+# nets are routed again too, listed in the level's ECO settings, and so are the nets of the pins that an earlier
+# attempt of this stage stopped on (eco_access_pins.txt, written by the make recipe).
+set access_file $out/eco_access_pins.txt
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  foreach pin [lsearch -all -inline -not -exact [split [read $channel] "\n"] {}] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$access_file names $pin, whose cell is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$access_file names $pin, which is not a connected pin"
+    }
+    lappend eco_reroute_nets [[$iterm getNet] getName]
+  }
+  close $channel
+}
+foreach name [lsort -unique $eco_reroute_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "the routed database has no net $name to route again"
