@@ -486,6 +486,78 @@ the stage reaches them.
      - not applicable
      - 0 router violations, 3 shorts with fixed clock leaves
      - 140 cells added
+   * - Engine grid rebuilt on the final database of 0d3534e, probe (:doc:`2026-12-27-engine-grid-eco-checks`)
+     - ppe_engine
+     - drop analysis only
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - VSS 0.71% with the halo as built, 0.37% with it half a row shorter; VDD 0.35%
+   * - Engine rebuilt by make with the new grid (ac1d7d4) (:doc:`2026-12-27-engine-grid-eco-checks`)
+     - ppe_engine
+     - final, GDS and views
+     - +9.6 extracted
+     - 0.0
+     - +10.0 at FF
+     - 0
+     - 0 router violations
+     - 4,675.4, 26,009 cells
+   * - Engine sign-off on the new grid (:doc:`2026-12-27-engine-grid-eco-checks`)
+     - ppe_engine
+     - sign-off; 27 checks passed, ir failed only on the stale pending row of the former drop (VSS now 0.36%)
+     - +9.82 (sign-off, SS)
+     - 0.0
+     - +10.01 at FF
+     - not applicable
+     - DRC and LVS pass
+     - 45.6% utilization
+   * - Revision B's engine ECO with its second route, on the engine of 0d3534e (:doc:`2026-12-27-engine-grid-eco-checks`)
+     - ppe_engine_b
+     - final, GDS and views
+     - +9.8 extracted
+     - 0.0
+     - +9.2 at FF
+     - not applicable
+     - 0 router violations, 0 shorts after the second route
+     - 140 cells added
+   * - Revision B's engine sign-off on the engine of 0d3534e (:doc:`2026-12-27-engine-grid-eco-checks`)
+     - ppe_engine_b
+     - sign-off; failed on routing (one corner-spacing marker against a fixed clock wire), VSS drop and record
+     - +9.78 (sign-off, SS)
+     - 0.0
+     - +9.20 at FF
+     - not applicable
+     - DRC passes; 1 routing marker
+     - 140 cells added
+   * - Revision B's engine ECO on the engine with the new grid (:doc:`2026-12-27-engine-grid-eco-checks`)
+     - ppe_engine_b
+     - ECO stage; two attempts stopped on scan-enable pins without an access point, the third was routing at landing
+     - not measured
+     - not measured
+     - not measured
+     - not applicable
+     - DRT-1231 on two pins, each routed again by the next attempt
+     - 140 cells added
+   * - Top built at 0d3534e, detailed route resumed (:doc:`2026-12-27-engine-grid-eco-checks`)
+     - ppe_cluster
+     - detailed route; killed twice by the kernel out of memory, then stopped by its id
+     - +4.0 on the global routes
+     - 0.0
+     - +30.0 at FF
+     - 0
+     - 5 router violations in the stubborn-tile passes when killed
+     - 8,516.1, 54,191 cells
+   * - Top rebuilt from synthesis on the engine with the new grid (:doc:`2026-12-27-engine-grid-eco-checks`)
+     - ppe_cluster
+     - global route stage, in its repair on the global routes at landing
+     - +5.7 after the repair on placement estimates
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - not measured
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

@@ -14,18 +14,18 @@ ppe_cluster,synth_cells,19069
 ppe_cluster,timed_endpoints,39699
 ppe_cluster,wire_length_um,2.38389e+06
 ppe_engine,bench_header_interval_cycles,2.69
-ppe_engine,cell_area_um2,4673.62
+ppe_engine,cell_area_um2,4675.37
 ppe_engine,core_area_um2,20323.4
 ppe_engine,die_area_um2,20943.9
 ppe_engine,excepted_endpoints,0
 ppe_engine,exceptions,1
-ppe_engine,hold_slack_ns,0.009267
+ppe_engine,hold_slack_ns,0.010014
 ppe_engine,period_ns,1.12
-ppe_engine,power_mw,25.7627
-ppe_engine,setup_slack_ns,0.00956
+ppe_engine,power_mw,25.763
+ppe_engine,setup_slack_ns,0.009822
 ppe_engine,synth_cells,22354
 ppe_engine,timed_endpoints,37311
-ppe_engine,wire_length_um,284647
+ppe_engine,wire_length_um,284362
 ppe_engine_b,bench_header_interval_cycles,2.71
 ppe_engine_b,bench_result_latency_cycles,684.86
 ppe_engine_b,bench_result_latency_max_cycles,761
