@@ -153,7 +153,7 @@ On the engine with the new grid, ``make eco-engine-b`` stopped 46 s into its fir
 The hand list of nets to route again (eco_reroute_nets) was found on an older layout. The make recipe now takes the
 pin from the log and starts the stage again, at most twice, with that pin's net (net3791, a scan enable branch) routed
 again. The second attempt stopped on g_context\[2\].u_context.lr\[59\]$_SDFF_PP0_/SE, and the third was past that
-point, at 40% of its first route pass with 348 violations, when it was stopped at landing. Both pins are scan enables
+point, in its second route pass with 385 violations at 80%, when it was stopped by its id at landing. Both pins are scan enables
 in context 2, beside the ECO's new cells, so a next step is to route again the nets of every pin next to a new cell
 rather than one pin an attempt.
 
