@@ -95,8 +95,8 @@ Ring reset alone
 ring_out_valid is low from the edge at which ring_rst_n falls. Messages that arrive in the first four ring_clk edges
 after ring_rst_n rises, while the node is still in reset behind its synchronizer and retiming flops, are lost and not
 forwarded; the node takes messages from the fifth edge on. The ring node drops any message it holds, any reply it
-is waiting to send, any request it keeps and its side of an access in flight. A kept request is never performed. A
-write in flight may or may not take effect, and its reply is lost. Packet traffic is not disturbed.
+is waiting to send, any request it keeps and its side of an access in flight. A kept write, like a write in flight,
+may or may not take effect, and its reply is lost. Packet traffic is not disturbed.
 
 Both resets
 ~~~~~~~~~~~
