@@ -666,23 +666,33 @@ global_connect
 global_route -end_incremental
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 
-# The router can stop on a pin without an access point on a net that the change did not touch (DRT-1231). Those
-# nets are routed again too, listed in the level's ECO settings, and so are the nets of the pins that an earlier
-# attempt of this stage stopped on (eco_access_pins.txt, written by the make recipe).
+# The router can stop on a pin without an access point on a net that the change did not touch (DRT-1231). The nets
+# of such pins are routed again too: the pins listed in the level's ECO settings (eco_reroute_pins, named by cell,
+# since synthesis renames nets from one build to the next), and the pins that an earlier attempt of this stage stopped
+# on (eco_access_pins.txt, written by the make recipe). Nets can be listed by name as well (eco_reroute_nets).
+proc pin_net {block pin source} {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$slash < 0 || $inst eq "NULL"} {
+    error "$source names $pin, whose cell is not in the database"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "$source names $pin, which is not a connected pin"
+  }
+  return [[$iterm getNet] getName]
+}
+if {![info exists eco_reroute_pins]} {
+  set eco_reroute_pins {}
+}
+foreach pin $eco_reroute_pins {
+  lappend eco_reroute_nets [pin_net $block $pin "the ECO settings (eco_reroute_pins)"]
+}
 set access_file $out/eco_access_pins.txt
 if {[file exists $access_file]} {
   set channel [open $access_file]
   foreach pin [lsearch -all -inline -not -exact [split [read $channel] "\n"] {}] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "$access_file names $pin, whose cell is not in the database"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "$access_file names $pin, which is not a connected pin"
-    }
-    lappend eco_reroute_nets [[$iterm getNet] getName]
+    lappend eco_reroute_nets [pin_net $block $pin $access_file]
   }
   close $channel
 }

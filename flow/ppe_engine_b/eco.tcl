@@ -5,15 +5,14 @@ set eco_reserve_ps 200
 # the RTL ties the scan outputs low, and the chains drive them after stitching
 set eco_ignored_ports {scan_out*}
 set eco_forced_registers {}
-# The scan inputs of window_high[18] lost their access points in the ECO route (DRT-1231), in context 4 in the first
-# run and in context 0 in the second, so the scan nets into that register of every context are routed again.
-# With the clock nets held fixed, the output of eco_cell_114, placed beside that register of context 0, had no
-# access but through the M2 wire of the window clock leaf over it, and the router left a short there. That leaf is
-# routed again too.
-set eco_reroute_nets {
-  _04874_ _06899_ net4475 net4168 _01802_
-  {clknet_leaf_1_g_context\[0\].u_context.u_cg_window_high.gated_clk}
+# On the engine of ac1d7d4 the ECO route stopped on these scan enables without an access point (DRT-1231), in
+# context 2 beside the ECO's new cells, one in each of two attempts, so their nets are routed again from the start.
+# A fixed net that a new wire shorts or comes too close to is freed by the stage's second session, not listed here.
+set eco_reroute_pins {
+  {g_context\[2\].u_context.g_word\[2\].key_value\[1\]$_DFF_P_/SE}
+  {g_context\[2\].u_context.lr\[59\]$_SDFF_PP0_/SE}
 }
+set eco_reroute_nets {}
 # the router's rule checker runs again on the routed nets' wires, gathered on a 10 um grid with 1 um around them
 set eco_drc_window 10
 set eco_drc_margin 1.0
