@@ -29,16 +29,16 @@ ppe_engine,wire_length_um,284362
 ppe_engine_b,bench_header_interval_cycles,2.71
 ppe_engine_b,bench_result_latency_cycles,684.86
 ppe_engine_b,bench_result_latency_max_cycles,761
-ppe_engine_b,cell_area_um2,4668.59
+ppe_engine_b,cell_area_um2,4674.07
 ppe_engine_b,core_area_um2,20323.4
 ppe_engine_b,die_area_um2,20943.9
 ppe_engine_b,eco_cells_added_or_moved,140
 ppe_engine_b,excepted_endpoints,0
-ppe_engine_b,exceptions,2
-ppe_engine_b,hold_slack_ns,0.003638
+ppe_engine_b,exceptions,1
+ppe_engine_b,hold_slack_ns,0.010014
 ppe_engine_b,period_ns,1.12
-ppe_engine_b,power_mw,24.5975
-ppe_engine_b,setup_slack_ns,0.010119
+ppe_engine_b,power_mw,25.786
+ppe_engine_b,setup_slack_ns,0.009562
 ppe_engine_b,synth_cells,22388
-ppe_engine_b,timed_endpoints,30210
-ppe_engine_b,wire_length_um,289060
+ppe_engine_b,timed_endpoints,37311
+ppe_engine_b,wire_length_um,289097
