@@ -558,6 +558,42 @@ the stage reaches them.
      - 0
      - not run
      - not measured
+   * - Engine sign-off without the stale row (:doc:`2026-12-28-engine-signoff-revision-b`)
+     - ppe_engine
+     - sign-off; SIGNOFF PASS, 28 checks
+     - +9.82 (sign-off, SS)
+     - 0.0
+     - +10.01 at FF
+     - not applicable
+     - DRC and LVS pass
+     - 45.6% utilization
+   * - Revision B's engine ECO, reroute pins by cell name (:doc:`2026-12-28-engine-signoff-revision-b`)
+     - ppe_engine_b
+     - final, GDS and views, in one attempt
+     - +9.3 extracted
+     - 0.0
+     - +10.0 at FF
+     - not applicable
+     - 0 router violations, 0 shorts after the second route, 0 window markers
+     - 140 cells added
+   * - Revision B's engine sign-off on the engine of ac1d7d4 (:doc:`2026-12-28-engine-signoff-revision-b`)
+     - ppe_engine_b
+     - sign-off; SIGNOFF PASS, 29 checks
+     - +9.56 (sign-off, SS)
+     - 0.0
+     - +10.01 at FF
+     - not applicable
+     - DRC and LVS pass
+     - 140 cells added
+   * - Top on the engine of ac1d7d4, global route stage (:doc:`2026-12-28-engine-signoff-revision-b`)
+     - ppe_cluster
+     - global route stage
+     - -35.6 on the global routes
+     - -54.3
+     - +30.0 at FF
+     - 0
+     - not run
+     - 8,545.5, 54,363 cells
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages
