@@ -8,59 +8,46 @@ and parses five packets at once, yielding while a context waits on a table looku
 
 ![Routed engine: header banks west and east near the south pin edge, instruction memory north](runs/ppe_engine_route.png)
 
-The design is not signed off. On 2026-12-27 both levels were built again by make from synthesis, with the ring
-node repair (d83b8c9), scan_en timed in the shift mode (2de3bb4) and engine views that allow 200 ps of transition at
-the engine's data inputs (5aa6cb0) (runs/2026-12-27-rebuild-ring-scan-enable.rst). That engine failed sign-off only
-on VSS drop, so its grid was changed (ac1d7d4) and the engine built again, and the top is being built again on it
-(runs/2026-12-27-engine-grid-eco-checks.rst).
+The design is not signed off. The engine and revision B's engine give SIGNOFF PASS, and the top has no final
+database on the current engine yet, so neither revision of the top has been signed off. Both levels were built again
+by make from synthesis with the ring node repair (d83b8c9), scan_en timed in the shift mode (2de3bb4), engine views
+that allow 200 ps of transition at the engine's data inputs (5aa6cb0) and the engine grid's halo that feeds the VSS
+rail under the east header bank (ac1d7d4).
 
-The engine's VSS rail on the edge of the last row below the east header bank lay on the line of the macro grid's halo,
-so it got no vias up to the straps for 40 um and dropped by 0.71% against the engine's 0.5%. The macro grid's halo in
-y now ends half a row inside the rows' keep-out. The engine built by make with that grid (every stamp matches the
-files of ac1d7d4) is routed with no router violation, extracted, streamed to GDS and has its LEF and Liberty views:
-26,009 cells, setup +9.6 ps at SS and hold +10.0 ps at FF, 45.6% utilization, SLVT 1.0%. The issue select keeps 237.0
-ps on the final database and the scan shift simulation passes on the final netlist. Its full sign-off run with
---record (20:42 to 21:39, runs/excerpts/ppe_engine_signoff_grid.txt) passes 27 checks, with setup +9.82 ps at SS and
-hold +10.01 ps at FF in both modes, shift setup +4.26 ns at SS, and static drop 0.36% on VSS and 0.35% on VDD. Its ir
-check still failed, only because the pending row of the former VSS drop was in place during the run and nothing failed
-under it. The row is removed now, and no run has yet given the engine's verdict without it, so the engine is not
-signed off.
+The engine built by make at ac1d7d4 (every stamp matches) gives SIGNOFF PASS, 28 checks, in
+`signoff run signoff/ppe_engine.toml -j 4 --record` at aff978f (runs/excerpts/ppe_engine_signoff_pass.txt): 26,009
+cells, setup +9.82 ps at SS, hold +10.01 ps at FF in both modes, shift setup +4.26 ns on scan_en, and static drop
+0.36% on VSS and 0.35% on VDD against 0.5%. The issue select keeps 237.0 ps on the final database, and the scan
+shift simulation passes on the final netlist.
 
-The top built at 0d3534e on the former engine never finished its detailed route. Two runs were killed by the kernel
-when the machine ran out of memory (the route alone holds about 24 GB), the second at 5 violations in its last passes,
-and a third was stopped by its id once the engine's views changed. The top was started again from synthesis on the
-new engine at 20:42 and was in its global route stage at landing. Its last global route stage, at 0d3534e, took
-2 h 54 min: 1 h 28 min in the slew repair on the global routes (4,073 repeaters, each followed by a global route of
-the changed nets inside the resizer) and 1 h 13 min in the timing rounds (2,564 hold cells in the first). It ended
-with no overflow, setup +4.0 ps at SS, hold +30.0 ps at FF, 63 pins over the slew limit and 54,191 cells.
+Revision B's engine, `make eco-engine-b` at 03918c2 on that engine, adds 140 cells (at most 300) and routes in one
+attempt with 0 violations and 0 shorts, after a second route that frees the one fixed clock leaf its first route
+shorted. `signoff run signoff/ppe_engine_b.toml -j 4 --record` gives SIGNOFF PASS, 29 checks, with setup +9.56 ps at
+SS and hold +10.01 ps at FF (runs/excerpts/ppe_engine_b_signoff_grid.txt). Its issue select keeps 102.1 ps, since ECO 1
+lengthens that loop; the 200 ps reserve is revision A's target (runs/2026-12-28-engine-signoff-revision-b.rst).
 
-The top's earlier builds and their sign-off runs are recorded in runs/ (runs/index.rst). The first full sign-off run
-of the top, on the build of 42d31ed, failed on slack, electrical limits, clock slew and port skew, one unbounded
-crossing, VSS drop, routing rules, DRC and LVS; each class was traced to its cause and fixed in the flow
-(runs/2026-12-25-cluster-route-repair.rst, runs/2026-12-25-cluster-rebuild.rst, runs/2026-12-26-port-wires.rst,
-runs/2026-12-26-ports-tree-eco-guides.rst). Until a top built by make gives its own figures, signoff/pending lists
-each miss with the last figure measured.
+The top was built again from synthesis on that engine. Its global route stage (2 h 53 min) ended with no overflow,
+hold +30.0 ps at FF, 58 pins over the slew limit and setup -35.6 ps at SS on 4 endpoints, the worst at tbl0_req_valid
+behind the packet reset's gate, for 54,363 cells. The ECO stage on the routed wires is the next repair of those paths.
+The top's detailed route was running at landing. The earlier builds of the top and their sign-off runs are recorded
+in runs/ (runs/index.rst). The first full sign-off run of the top, on the build of 42d31ed, failed on slack,
+electrical limits, clock slew and port skew, one unbounded crossing, VSS drop, routing rules, DRC and LVS; each class
+was traced to its cause and fixed in the flow (runs/2026-12-25-cluster-route-repair.rst,
+runs/2026-12-25-cluster-rebuild.rst, runs/2026-12-26-port-wires.rst, runs/2026-12-26-ports-tree-eco-guides.rst).
+Until a top built by make gives its own figures, signoff/pending lists each miss with the last figure measured.
 
 The engine's timing views are computed again after write_timing_model with the engine's derates, at stated
 transition and load limits, and with the earliest arrivals at FF and TT, because the bare views read up to 55 ps
-better than flat timing (runs/2026-12-26-views-flat-timing.rst). The data inputs' transition limit was raised from
-100 to 200 ps at SS, which moves the setup arcs into the engine 16.3 to 17.9 ps later. It took 1,824 repeaters off
-the top's global route, not the 5,553 buffers counted in front of engine pins at 100 ps: 5,321 engine pins are still
-driven by a buffer, most of them the bus's own taps to each engine.
+better than flat timing (runs/2026-12-26-views-flat-timing.rst).
 
 Revision B is specified (doc/interface.rst, section Revision B) and reviewed (doc/design_review.rst, rows E1 to E5).
 Its RTL changes and tests are patches in eco/, and make bench-b passes every old and new case on revision B while the
-new cases fail on revision A (0 of 16 checks failed at b4263b8; doc/verification.rst). The engine's ECO (make
-eco-engine-b) gave SIGNOFF PASS on the engine built at ea4b09c (e0c7413, run 7; runs/excerpts/ppe_engine_b_signoff_pass.txt).
-On later engines its route left shorts and a rule marker against clock wires that it holds fixed, which the router
-does not count. The ECO now checks the written database for both, routes again in a second session with such nets
-freed, and stops on any that remain or on a net left without wires (specification, ECO readiness). On the engine of
-0d3534e it then gave 140 cells, 0 violations, setup +9.8 ps at SS and hold +9.2 ps at FF, and its sign-off failed on
-the corner-spacing marker that the window check now catches, on VSS drop and on record. On the engine with the new
-grid its route stopped on a pin without an access point (DRT-1231); the stage now routes such a pin's net again
-(f398ac7), and that run was not finished at landing. The top's ECO is tried to its sizing on an older routed top
-(71f200d): the dispatcher's choice keeps +58.4 ps and the ring-to-packet paths +59.0 ps on placement estimates with
-276 of the 300 cells. It has not been routed, since revision A's top has no final database.
+new cases fail on revision A (0 of 16 checks failed at b4263b8; doc/verification.rst). Each ECO checks its written
+database for shorts and rule markers against the wires it holds fixed, routes again in a second session with such
+nets freed, and stops on any that remain or on a net left without wires (specification, ECO readiness). The top's
+ECO is tried to its sizing on an older routed top (71f200d): the dispatcher's choice keeps +58.4 ps and the
+ring-to-packet paths +59.0 ps on placement estimates with 276 of the 300 cells. It has not been routed, since
+revision A's top has no final database.
 
 The RTL is frozen at commit 98b0fb1. From then on an RTL change needs a reason from a report, a review or a failing
 test. At freeze the engine holds 25,335 standard cells of 4,693.0 um2, 2,564 tap cells of 74.8 um2 and three
@@ -78,28 +65,28 @@ unchanged by either; the top gains one register.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +9.82 ps | full sign-off run of the engine built at ac1d7d4; runs/excerpts/ppe_engine_signoff_grid.txt |
-| Hold at FF, engine | met after extraction | sign-off +10.01 ps in both modes | same run |
-| Packet clock at SS, top | 1.120 ns, met after extraction | no final top; the build of 0d3534e read +4.0 ps on its global routes; last routed and extracted figure -29.8 ps (18 endpoints), on the top routed from the global route of c6a3b71 before its ECO; last sign-off run -1.5 ps (42d31ed) | runs/2026-12-27-rebuild-ring-scan-enable.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
-| Issue select reserve | at least 200 ps | 237.0 ps on the final database of the engine built at ac1d7d4; revision B kept 119.8 ps after ECO 1 on the engine of 0d3534e; the 200 ps reserve is revision A's | scripts/reserve_slack.tcl with RESERVE_STAGE=final; runs/2026-12-27-engine-grid-eco-checks.rst |
+| Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +9.82 ps (revision B +9.56 ps) | full sign-off runs of the engine built at ac1d7d4 and of revision B on it; runs/excerpts/ppe_engine_signoff_pass.txt, runs/excerpts/ppe_engine_b_signoff_grid.txt |
+| Hold at FF, engine | met after extraction | sign-off +10.01 ps in both modes (revision B the same) | same runs |
+| Packet clock at SS, top | 1.120 ns, met after extraction | no final top on the current engine; -35.6 ps (4 endpoints) on the global routes of the build on the engine of ac1d7d4; last routed and extracted figure -29.8 ps (18 endpoints), on the top routed from the global route of c6a3b71 before its ECO; last sign-off run -1.5 ps (42d31ed) | runs/2026-12-28-engine-signoff-revision-b.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
+| Issue select reserve | at least 200 ps | 237.0 ps on the final database of the engine built at ac1d7d4; revision B keeps 102.1 ps after ECO 1, which lengthens that loop; the 200 ps reserve is revision A's | scripts/reserve_slack.tcl with RESERVE_STAGE=final; the ECO's reserve report (make eco-engine-b at 03918c2); runs/2026-12-28-engine-signoff-revision-b.rst |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
 | Header interval (workload) | at most 3.0 cycles in steady state | 2.69 over headers 3,000 to 5,800 of 6,000; revision B 2.71; four contexts 3.10 (revision B 3.07), which misses the goal | `signoff run signoff/ppe_cluster.toml --only design,bench` at 994d0e2; `make bench-b` at 994d0e2; runs/2026-12-23-sizing.rst |
 | Contexts per engine | 3 to 5, nearest 26,000 cells meeting the goal | 5 (3.70, 3.10, 2.70 cycles at 3, 4, 5 over headers 3,000 to 5,800) | `scripts/size_contexts.sh 4` at 0f22075; runs/2026-12-23-sizing.rst |
 | Cells per engine | about 26,000 | 26,009 routed | engine built at ac1d7d4 |
-| Top cells | about 18,000 of function; about 54,000 with repeaters and hold cells (corrected plan) | function 17,947; 54,191 at the global route of 0d3534e (24,620 repeaters, 9,424 hold cells, 1,460 port buffers); 37,925 routed at 42d31ed, the last routed count | scripts/cell_classes.tcl; the specification's count by class; runs/2026-12-27-rebuild-ring-scan-enable.rst |
-| Cells in total | about 226,000 | 262,263 (8 x 26,009 routed at ac1d7d4 + 54,191 at the top's global route of 0d3534e) | the engine build of ac1d7d4 and the top build of 0d3534e |
+| Top cells | about 18,000 of function; about 54,000 with repeaters and hold cells (corrected plan) | function 17,947; 54,363 at the global route on the engine of ac1d7d4 (24,541 repeaters, 9,659 hold cells, 1,437 port buffers); 37,925 routed at 42d31ed, the last routed count | scripts/cell_classes.tcl; runs/2026-12-28-engine-signoff-revision-b.rst |
+| Cells in total | about 226,000 | 262,435 (8 x 26,009 routed at ac1d7d4 + 54,363 at the top's global route) | the engine build of ac1d7d4 and the top's global route stage on it |
 | SRAM macros | 24 | 24 (3 an engine) | synthesis |
 | Engine utilization | 46% on the routed database | 45.6% | same run |
 | Channels between engines | at most 12 um | 10.368 um | cluster floorplan |
-| SLVT share | at most 25% a level | engine 1.0% routed (ac1d7d4), top 4.0% at its global route (0d3534e) | area reports of those builds |
+| SLVT share | at most 25% a level | engine 1.0% routed (ac1d7d4), revision B 1.2%; top 4.4% at its global route on that engine | area reports of those builds |
 | Scan chains | at most 800 flops, 10 an engine | engine 10 of 694 or 695, top 8 of 782 or 783 and 1 of 153 | chain reports of the builds of ac1d7d4 (engine) and 0d3534e (top); scan shift simulation on the final engine of ac1d7d4 |
-| Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | CI at ac1d7d4 |
-| Mutants | 26 of 30 and 14 of 20 | engine 29 and 19, top 29 and 20 | CI at ac1d7d4 |
-| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations (ac1d7d4); top: no route on the current engine; the top built at 0d3534e reached 5 violations in its last detailed route passes before the kernel stopped it; the top routed from the global route of c6a3b71 ended with 0 router violations | runs/2026-12-27-engine-grid-eco-checks.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
-| Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36% (ac1d7d4; 0.71% on VSS before the grid change, 0d3534e); top VDD 1.03%, VSS 1.15% on the measurement database of the rebuild routed at cb3c8e9 | full sign-off run of the engine built at ac1d7d4; runs/excerpts/ppe_engine_signoff_grid.txt; runs/excerpts/ppe_cluster_meas_checks.txt |
-| Setup and hold, extracted, both modes | met at SS and FF | engine met (ac1d7d4): func setup +9.82 ps, shift setup +4.26 ns (on scan_en), hold +10.01 ps in both modes; top: no final top; last sign-off run (42d31ed) setup -1.5 ps at one output port, hold -16.4 ps at FF and -61.1 ps in shift at the ring crossing; routed from c6a3b71's global route before its ECO: setup -29.8 ps, hold -2.1 ps at FF | full sign-off run of the engine built at ac1d7d4; runs/excerpts/ppe_engine_signoff_grid.txt; runs/2026-12-26-ports-tree-eco-guides.rst |
+| Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | CI at 6a0e735 and the engine's full sign-off run at aff978f |
+| Mutants | 26 of 30 and 14 of 20 | engine 29 and 19, top 29 and 20 | CI at 6a0e735 |
+| Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations (ac1d7d4, and revision B on it); top: global route on the current engine within M7 with no overflow, detailed route not finished; the top routed from the global route of c6a3b71 ended with 0 router violations | runs/2026-12-28-engine-signoff-revision-b.rst; runs/2026-12-26-ports-tree-eco-guides.rst |
+| Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36% (ac1d7d4, revision B the same); top VDD 1.03%, VSS 1.15% on the measurement database of the rebuild routed at cb3c8e9 | full sign-off runs of the engine built at ac1d7d4; runs/excerpts/ppe_engine_signoff_pass.txt; runs/excerpts/ppe_cluster_meas_checks.txt |
+| Setup and hold, extracted, both modes | met at SS and FF | engine met (ac1d7d4): func setup +9.82 ps, shift setup +4.26 ns (on scan_en), hold +10.01 ps in both modes; revision B +9.56 ps and +10.01 ps; top: no final top; last sign-off run (42d31ed) setup -1.5 ps at one output port, hold -16.4 ps at FF and -61.1 ps in shift at the ring crossing; routed from c6a3b71's global route before its ECO: setup -29.8 ps, hold -2.1 ps at FF | full sign-off runs of the engine built at ac1d7d4 and of revision B; runs/2026-12-26-ports-tree-eco-guides.rst |
 | Own checks | pass, and fail on a bad input | four-state reset simulation and scan shift of the placed engine pass, and each fails on its bad input (CI at ac1d7d4); scan shift passes on the final engine of ac1d7d4 and on the final top of 42d31ed; floorplan check passes on the engine placed at ac1d7d4; flat timing fails in all eight sessions on the measurement database of cb3c8e9, on that database's own misses, and no final top has been timed flat since | scripts/ and Makefile targets; doc/verification.rst; runs/2026-12-26-views-flat-timing.rst |
-| Sign-off | SIGNOFF PASS at both levels | engine (ac1d7d4): 27 checks pass, and ir failed only on the stale pending row of the former VSS drop (now 0.36%), which is removed; no run without the row yet; revision B engine: SIGNOFF PASS on the engine of ea4b09c (e0c7413, run 7); on the engine of 0d3534e sign-off failed on one routing marker, VSS drop and record; on the engine of ac1d7d4 its ECO had not finished at landing; top: no final database from make; first full run (42d31ed) failed on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs | full sign-off runs; runs/2026-12-27-engine-grid-eco-checks.rst; signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS, 28 checks (ac1d7d4, run at aff978f); revision B engine: SIGNOFF PASS, 29 checks (make eco-engine-b at 03918c2); top: no final database from make on the current engine; first full run (42d31ed) failed on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs | runs/2026-12-28-engine-signoff-revision-b.rst; signoff/pending |
 
 The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
 specification's estimates of 26,000 and 18,000. Sign-off allows 1.5 times that figure after synthesis, so its size
