@@ -96,4 +96,25 @@ res_tready into the result count's clock gate (-5.7 ps). The three rounds left t
 left it, so rounds two and three cost time and gained nothing on setup. The ECO stage on the routed wires is
 the next repair of these paths. The build of 0d3534e read +4.0 ps here.
 
-The detailed route started at 01:52 at 12 threads.
+The detailed route (12 threads, 01:52 to 04:01, 2 h 9 min, about 24 GB) ended with no violation and no antenna
+violation. Nothing else ran beside it. Its passes left 22,371, 3,694, 2,437, 82, 21, 18, 18 and 0 violations. The
+route stage then had nothing to repair and filled the rows (runs/excerpts/ppe_cluster_route_engine_grid.txt).
+
+The ECO stage extracts the routed wires first:
+
+.. code-block:: text
+
+   routed, before the ECO
+     setup SS  wns    -51.8 ps  tns    -1295.0 ps
+     hold  SS  wns     13.8 ps  tns        0.0 ps
+     setup FF  wns    123.1 ps  tns        0.0 ps
+     hold  FF  wns      0.2 ps  tns        0.0 ps
+     failing endpoints  setup 92  hold 0
+
+Setup lost 16 ps from the global routes, on 92 endpoints, the worst into u_engine_7/hdr_data[406]. Threshold swaps
+alone (143 cells) took it to -17.1 ps on one endpoint, the enable of the result count's clock gate behind res_tready.
+The stage's repair with sized and new cells and their route came next, and that route was still running at landing,
+when it was stopped by its id. The route stage's database is saved, so the next build resumes at the ECO stage.
+
+Not run in this record: the top's ECO to its end, its final database, sign-off, flat timing, scan shift and
+four-state simulation on it, and revision B's top. CI on a clean clone at 6a0e735 passed in 21 min.

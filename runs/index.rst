@@ -594,6 +594,15 @@ the stage reaches them.
      - 0
      - not run
      - 8,545.5, 54,363 cells
+   * - Top on the engine of ac1d7d4, detailed route and ECO swaps (:doc:`2026-12-28-engine-signoff-revision-b`)
+     - ppe_cluster
+     - route stage; ECO stage stopped at landing in its route
+     - -51.8 extracted, -17.1 after 143 threshold swaps
+     - -1,295.0 extracted
+     - +0.2 at FF
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 8,545.5, 54,363 cells
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages
