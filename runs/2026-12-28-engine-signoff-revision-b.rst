@@ -111,10 +111,25 @@ The ECO stage extracts the routed wires first:
      hold  FF  wns      0.2 ps  tns        0.0 ps
      failing endpoints  setup 92  hold 0
 
-Setup lost 16 ps from the global routes, on 92 endpoints, the worst into u_engine_7/hdr_data[406]. Threshold swaps
-alone (143 cells) took it to -17.1 ps on one endpoint, the enable of the result count's clock gate behind res_tready.
-The stage's repair with sized and new cells and their route came next, and that route was still running at landing,
-when it was stopped by its id. The route stage's database is saved, so the next build resumes at the ECO stage.
+Setup lost 16 ps from the global routes, on 92 endpoints, the worst into u_engine_7/hdr_data[406]. The swap
+session's threshold swaps (143 cells) took it to -17.1 ps on one endpoint, the enable of the result count's clock
+gate behind res_tready. Read back in the stage's main session, 140 swaps left -31.1 ps on 4 endpoints, and 155 pins
+were over the slew or capacitance limit. The repair with sized and new cells then added 333 cells (26 port wire and
+24 engine output buffers, 209 for slew and capacitance, 2 for setup, 72 for hold) and resized 16, so that 361 nets
+lose their wires:
+
+.. code-block:: text
+
+   ECO repair, new nets without wires
+     setup SS  wns      0.0 ps  tns        0.0 ps
+     hold  SS  wns     13.8 ps  tns        0.0 ps
+     setup FF  wns    123.1 ps  tns        0.0 ps
+     hold  FF  wns     10.0 ps  tns        0.0 ps
+     failing endpoints  setup 0  hold 0
+
+The route of those nets among the kept wires walks every tile. Its first pass read 5,779 violations at 40% after
+13.5 min, and it was stopped by its id at landing. The route stage's database is saved, so the next build resumes at
+the ECO stage.
 
 Not run in this record: the top's ECO to its end, its final database, sign-off, flat timing, scan shift and
 four-state simulation on it, and revision B's top. CI on a clean clone at 6a0e735 passed in 21 min.

@@ -30,7 +30,8 @@ The top was built again from synthesis on that engine. Its global route stage (2
 hold +30.0 ps at FF, 58 pins over the slew limit and setup -35.6 ps at SS on 4 endpoints, for 54,363 cells. The
 detailed route (2 h 9 min at 12 threads) ended with no violation. Extracted, the routed top reads setup -51.8 ps at
 SS on 92 endpoints and hold +0.2 ps at FF, and the ECO stage's threshold swaps took setup to -17.1 ps on one endpoint.
-That stage's repair with sized and new cells and its route were stopped at landing, so there is no final top yet
+That stage's repair then added 333 cells and met setup and hold with the new nets still unrouted, and the route of
+its 361 changed nets was stopped at landing, so there is no final top yet
 (runs/2026-12-28-engine-signoff-revision-b.rst). The earlier builds of the top and their sign-off runs are recorded
 in runs/ (runs/index.rst). The first full sign-off run of the top, on the build of 42d31ed, failed on slack,
 electrical limits, clock slew and port skew, one unbounded crossing, VSS drop, routing rules, DRC and LVS; each class
