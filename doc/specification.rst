@@ -186,6 +186,11 @@ of 0, because it must reach every scan flop and clock gate after the last shift 
 edge after capture. The flow repairs its hold as the shift mode sees it, in every stage, and leaves its setup, which
 has the 10 ns cycle, to the shift mode's timing.
 
+The shift mode also drives pkt_rst_n around its synchronizer as a data input, with a minimum of 0 from the packet
+clock's mean arrival, so the synchronizer's own flops have a removal check there. The func mode gives that port no
+hold check. The top's ECO stage repairs that removal check as the shift mode gives it; the stages before it do not
+see it.
+
 The top's pkt_clk tree has two parts below a short trunk from the clock pin. The engines' registers lie about 207 ps
 behind their clock pin (the engine's timing view), so the eight engine pins take the clock from a branch of their
 own, laid out as an H over the spine: a buffer in its middle, one in each half, one for each column of two engines
@@ -194,6 +199,18 @@ from the trunk, and the top's own tree behind the tap is delayed by clock buffer
 the top's registers' mean arrival. Fed instead from the register tree by a buffer at each pin alone, the engines'
 registers spread from 454 to 700 ps against the top's mean of 537 ps, which a header bus shared by all eight engines
 cannot absorb.
+
+The registers on port paths must lie within 5% of the period (56 ps for pkt_clk) of the mean latency of all of the
+clock's registers at every corner, and every register clock pin within 60 ps of slew at TT. The tree is built on
+estimated wires, so the routed top's ECO mends it on the route's extracted wires. Routed and extracted at ac1d7d4,
+before that step, the packet clock's port registers lay from 66.7 ps before the mean (the dispatcher's header input
+registers) to 68.6 ps after it (the collector's result registers behind their clock gate), and one ring clock leaf
+that spans 100 um reached 160 ps. The ECO first changes the threshold flavour of tree buffers and gates, which keeps
+every clock wire and so is timed exactly: a cell ahead of late port registers is made faster and one ahead of early
+ones slower, from the leaf upwards, wherever no port register behind it then leaves the window on the other side,
+until every port register lies 8 ps inside the window. A register clock pin still over 60 ps at SS then gets a leaf
+buffer of its own beside it. A buffer put in ahead of early leaves was tried first, but its new nets could only be
+timed on estimated wires, which read a moved leaf 80 to 120 ps earlier than its extraction.
 
 Resets
 ------

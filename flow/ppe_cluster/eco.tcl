@@ -3,9 +3,20 @@ source flow/lib/corners.tcl
 source flow/ppe_cluster/clock.tcl
 source flow/ppe_cluster/route.tcl
 source flow/ppe_cluster/port_wires.tcl
+source flow/ppe_cluster/eco_clock.tcl
 load_corners route
 set_kit_rc
 dont_use_cells
+
+# The shift mode drives pkt_rst_n around its synchronizer, as a data input at a minimum of 0 from the packet clock's
+# mean arrival, so the synchronizer's own flops have a removal check there. The functional constraints give the port
+# no hold check, so repair saw none: routed and extracted, the top built at ac1d7d4 missed that removal by 8.5 ps at
+# FF in sign-off's shift mode. Repair here sees the port's minimum as the shift mode gives it.
+proc time_reset_removal {} {
+  set port [get_ports pkt_rst_n]
+  unset_path_exceptions -hold -from $port
+  set_input_delay {*}[at_mean_arrival pkt_clk] -min 0 $port
+}
 
 proc read_extracted {} {
   foreach corner $::corners {
@@ -44,11 +55,14 @@ exec openroad -no_init -exit -threads $::env(THREADS) -log $out/logs/eco_swaps.l
 read_extracted
 read_built_constraints func
 free_scan_enable
+time_reset_removal
 read_extracted
 set swapped 0
+set clock_swaps 0
 set channel [open $out/eco_swaps.txt]
 while {[gets $channel line] >= 0} {
-  lassign $line name old new
+  # split, not read as a list, since the names keep the backslashes of their escaped brackets
+  lassign [split $line " "] name old new
   set inst [[ord::get_db_block] findInst $name]
   set master [[ord::get_db] findMaster $new]
   if {[[$inst getMaster] getName] ne $old || [[$inst getMaster] getWidth] != [$master getWidth]} {
@@ -56,6 +70,10 @@ while {[gets $channel line] >= 0} {
   }
   $inst swapMaster $master
   incr swapped
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    incr clock_swaps
+  }
 }
 close $channel
 if {[wire_counts] ne $wires} {
@@ -78,7 +96,9 @@ set port_wires 0
 set engine_outputs 0
 set routed 0
 set port_wire_cell BUFx6f_ASAP7_75t_R
-if {$setup_short || $hold_short || $over_limit} {
+set clock_short [clock_eco_needed]
+set clock_slew 0
+if {$setup_short || $hold_short || $over_limit || $clock_short} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -91,6 +111,9 @@ if {$setup_short || $hold_short || $over_limit} {
   global_route -start_incremental
   set port_wires [buffer_port_wires $port_wire_cell 10]
   set engine_outputs [buffer_engine_outputs $port_wire_cell]
+  # the clock's leaves are mended on the extracted wires before the repair times the data paths against them
+  lassign [clock_eco] clock_slew clock_text
+  write_report eco_clock.txt $clock_text
   # the buffers above are put in by hand, which leaves the estimator's list of changed nets open, so every net is
   # estimated once and the extracted wires are read back over the unchanged ones
   estimate_parasitics -placement
@@ -134,6 +157,10 @@ if {$setup_short || $hold_short || $over_limit} {
       }
     }
   }
+  # the nets that the clock ECO cut for its leaf buffers, whose old names are gone
+  foreach net $::clock_eco_nets {
+    dict set nets [$net getName] $net
+  }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -152,5 +179,5 @@ if {$setup_short || $hold_short || $over_limit} {
 save_stage eco_guides
 set channel [open $out/eco_counts.txt w]
 puts $channel [list swapped $swapped over_limit $over_limit port_wires $port_wires engine_outputs $engine_outputs \
-  added $added rerouted $rerouted routed $routed]
+  added $added rerouted $rerouted routed $routed clock_slew $clock_slew clock_swaps $clock_swaps]
 close $channel

@@ -12,7 +12,7 @@ dont_use_cells
 set channel [open $out/eco_counts.txt]
 set counts [read $channel]
 close $channel
-foreach key {swapped over_limit port_wires engine_outputs added rerouted routed} {
+foreach key {swapped over_limit port_wires engine_outputs clock_slew clock_swaps added rerouted routed} {
   if {![dict exists $counts $key]} {
     error "$out/eco_counts.txt has no $key"
   }
@@ -49,6 +49,8 @@ append text [format "  threshold swaps     %d\n" $swapped]
 append text [format "  pins over the slew or capacitance limit after the swaps  %d\n" $over_limit]
 append text [format "  port wire buffers   %d\n" $port_wires]
 append text [format "  engine output buffers  %d\n" $engine_outputs]
+append text [format "  clock leaf buffers for slew  %d\n" $clock_slew]
+append text [format "  threshold swaps in the clock tree  %d (of the swaps above)\n" $clock_swaps]
 append text [format "  cells added         %d\n" $added]
 append text [format "  nets routed again   %d\n" $rerouted]
 append text [format "  router violations   %d\n" $violations]

@@ -2,6 +2,7 @@ source flow/lib/stage.tcl
 source flow/lib/corners.tcl
 source flow/ppe_cluster/clock.tcl
 source flow/ppe_cluster/route.tcl
+source flow/ppe_cluster/eco_clock.tcl
 load_corners route
 set_kit_rc
 dont_use_cells
@@ -25,6 +26,9 @@ set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# the tree's own swaps come first, so that the data paths' swaps are chosen against the clock they will have
+lassign [clock_eco_balance $clock_eco_skew_margin] clock_swaps clock_text
+write_report eco_clock_swaps.txt $clock_text
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap

@@ -4,7 +4,7 @@ GLOBAL_ROUTE_SCRIPT := flow/ppe_cluster/global_route.tcl
 ECO_SCRIPT := flow/ppe_cluster/eco.tcl
 # the ECO's route runs in a second session, after the first has saved its database and ended
 ECO_ROUTE_SCRIPT := flow/ppe_cluster/eco_route.tcl
-ECO_PARTS := flow/ppe_cluster/eco_swaps.tcl flow/ppe_cluster/port_wires.tcl $(ECO_ROUTE_SCRIPT)
+ECO_PARTS := flow/ppe_cluster/eco_swaps.tcl flow/ppe_cluster/port_wires.tcl flow/ppe_cluster/eco_clock.tcl $(ECO_ROUTE_SCRIPT)
 GLOBAL_ROUTE_PARTS := flow/ppe_cluster/port_wires.tcl
 
 # The detailed route is a stage of its own, since it takes most of the top's build. The route stage then repairs
