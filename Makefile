@@ -110,9 +110,19 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 # the last violations are repaired on the routed database with extracted wires
 $(BUILD)/eco.stamp: $(ECO_SCRIPT) $(ECO_PARTS) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(AFTER_PLACE) $(BUILD)/route.odb FORCE
 	$(stamp)
+# A route session that stops on a pin without an access point (DRT-1231) runs again, at most twice, from the
+# database that the first session saved, with that pin's net routed again as well (eco_access_pins.txt).
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	@rm -f $(BUILD)/eco_access_pins.txt
 	$(OPENROAD) -log $(BUILD)/logs/eco.log $(ECO_SCRIPT)
-	$(if $(ECO_ROUTE_SCRIPT),$(OPENROAD) -log $(BUILD)/logs/eco_route.log $(ECO_ROUTE_SCRIPT))
+	$(if $(ECO_ROUTE_SCRIPT),for attempt in 1 2 3; do \
+	  if $(OPENROAD) -log $(BUILD)/logs/eco_route.log $(ECO_ROUTE_SCRIPT); then break; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $(BUILD)/logs/eco_route.log); \
+	  if [ -z "$$pin" ] || [ $$attempt = 3 ]; then exit 1; fi; \
+	  cp $(BUILD)/logs/eco_route.log $(BUILD)/logs/eco_route_attempt_$$attempt.log; \
+	  echo "ECO route stopped on $$pin without an access point, which attempt $$((attempt + 1)) routes again"; \
+	  echo "$$pin" >>$(BUILD)/eco_access_pins.txt; \
+	done)
 
 $(BUILD)/final.stamp: $(FINISH_SCRIPT) $(AFTER_PLACE) $(BUILD)/eco.odb FORCE
 	$(stamp)

@@ -20,7 +20,33 @@ foreach key {swapped over_limit port_wires engine_outputs clock_slew clock_swaps
 }
 
 set violations 0
+set access_nets 0
 if {$routed} {
+  # Pins on which an earlier route of this database stopped without an access point (DRT-1231), listed by the make
+  # recipe in eco_access_pins.txt: their nets lose their wires too and are routed again from their guides. On the
+  # top of ac1d7d4 the route stopped so in its third pass on a table request register's scan input, beside the ECO's
+  # new cells.
+  set access_file $out/eco_access_pins.txt
+  if {[file exists $access_file]} {
+    set channel [open $access_file]
+    foreach pin [lsearch -all -inline -not -exact [split [read $channel] "\n"] {}] {
+      set slash [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$slash < 0 || $inst eq "NULL"} {
+        error "$access_file names $pin, whose cell is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "$access_file names $pin, which is not a connected pin"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr access_nets
+      }
+    }
+    close $channel
+  }
   set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
   # The router visits every tile in its first passes even when most nets keep their wires, so the ECO's route costs
   # about half of a full pass each time. It takes the route stage's 12 threads, pinned here.
@@ -53,6 +79,7 @@ append text [format "  clock leaf buffers for slew  %d\n" $clock_slew]
 append text [format "  threshold swaps in the clock tree  %d (of the swaps above)\n" $clock_swaps]
 append text [format "  cells added         %d\n" $added]
 append text [format "  nets routed again   %d\n" $rerouted]
+append text [format "  nets of pins without an access point in an earlier route  %d\n" $access_nets]
 append text [format "  router violations   %d\n" $violations]
 write_report eco_summary.txt $text
 write_report eco_timing_repair.txt [corner_report "ECO, extracted wires of the route"]
