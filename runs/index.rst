@@ -603,6 +603,24 @@ the stage reaches them.
      - 0
      - 0 router violations, 0 antenna violations
      - 8,545.5, 54,363 cells
+   * - Top on the engine of ac1d7d4, sign-off's clocks, electrical and slack checks before its ECO (:doc:`2026-12-28-cluster-eco-clock`)
+     - ppe_cluster
+     - route stage, sign-off checks of route.odb
+     - -51.8 (sign-off, SS)
+     - -1,295.0
+     - removal -8.5 at FF in the shift mode; port skew 68.6 at SS, clock-pin slew 160.0 at TT
+     - 0
+     - 0 router violations
+     - 54,363 cells
+   * - Top ECO stage with the clock tree swaps, at d93f17a (:doc:`2026-12-28-cluster-eco-clock`)
+     - ppe_cluster
+     - ECO; first route attempt stopped on DRT-1231 in its third pass, second attempt in its route at landing
+     - -31.1 after the swaps; 0.0 after the repair, new nets unrouted
+     - -65.8 after the swaps
+     - +10.5 at FF before the route; port registers -48.0 to +47.0 of the mean after 33 tree swaps
+     - 0
+     - 12,012 and 2,490 router violations after the first two passes
+     - 315 cells added
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

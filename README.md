@@ -28,11 +28,16 @@ lengthens that loop; the 200 ps reserve is revision A's target (runs/2026-12-28-
 
 The top was built again from synthesis on that engine. Its global route stage (2 h 53 min) ended with no overflow,
 hold +30.0 ps at FF, 58 pins over the slew limit and setup -35.6 ps at SS on 4 endpoints, for 54,363 cells. The
-detailed route (2 h 9 min at 12 threads) ended with no violation. Extracted, the routed top reads setup -51.8 ps at
-SS on 92 endpoints and hold +0.2 ps at FF, and the ECO stage's threshold swaps took setup to -17.1 ps on one endpoint.
-That stage's repair then added 333 cells and met setup and hold with the new nets still unrouted, and the route of
-its 361 changed nets was stopped at landing, so there is no final top yet
-(runs/2026-12-28-engine-signoff-revision-b.rst). The earlier builds of the top and their sign-off runs are recorded
+detailed route (2 h 9 min at 12 threads) ended with no violation. Sign-off's clocks, electrical and slack checks on
+that routed database, before its ECO, read setup -51.8 ps at SS (92 endpoints), a removal miss of pkt_rst_n at its
+synchronizer of -8.5 ps at FF in the shift mode, port skew 68.6 ps at SS against 56 ps and clock-pin slew 160 ps at
+TT against 60 ps on one ring clock leaf (runs/excerpts/ppe_cluster_route_clock_checks.txt). The ECO now swaps the
+threshold flavour of tree buffers and gates on the route's extraction, which put the port registers within -48.0 to
++47.0 ps of the mean in 33 swaps, gives the slow leaves buffers of their own, and times the reset's removal as the
+shift mode does (d93f17a). With its repair it read setup 0.0 ps at SS and hold +10.5 ps at FF before its route. Its
+route's first attempt stopped in its third pass on a pin without an access point, and the second attempt, which
+routes that pin's net again (a3fb966), was running at landing, so there is no final top yet
+(runs/2026-12-28-cluster-eco-clock.rst). The earlier builds of the top and their sign-off runs are recorded
 in runs/ (runs/index.rst). The first full sign-off run of the top, on the build of 42d31ed, failed on slack,
 electrical limits, clock slew and port skew, one unbounded crossing, VSS drop, routing rules, DRC and LVS; each class
 was traced to its cause and fixed in the flow (runs/2026-12-25-cluster-route-repair.rst,
@@ -70,7 +75,7 @@ unchanged by either; the top gains one register.
 |---|---|---|---|
 | Packet clock at SS, engine | 1.120 ns, met after extraction | sign-off +9.82 ps (revision B +9.56 ps) | full sign-off runs of the engine built at ac1d7d4 and of revision B on it; runs/excerpts/ppe_engine_signoff_pass.txt, runs/excerpts/ppe_engine_b_signoff_grid.txt |
 | Hold at FF, engine | met after extraction | sign-off +10.01 ps in both modes (revision B the same) | same runs |
-| Packet clock at SS, top | 1.120 ns, met after extraction | no final top on the current engine; routed and extracted before its ECO -51.8 ps (92 endpoints), -17.1 ps (1 endpoint) after the ECO's threshold swaps; last sign-off run -1.5 ps (42d31ed) | runs/2026-12-28-engine-signoff-revision-b.rst; runs/excerpts/ppe_cluster_route_engine_grid.txt |
+| Packet clock at SS, top | 1.120 ns, met after extraction | no final top on the current engine; sign-off's slack check on the routed top before its ECO -51.8 ps (92 endpoints); the ECO of d93f17a -31.1 ps after its threshold swaps and 0.0 ps after its repair, new nets unrouted; last full sign-off run -1.5 ps (42d31ed) | runs/2026-12-28-cluster-eco-clock.rst; runs/excerpts/ppe_cluster_route_clock_checks.txt |
 | Issue select reserve | at least 200 ps | 237.0 ps on the final database of the engine built at ac1d7d4; revision B keeps 102.1 ps after ECO 1, which lengthens that loop; the 200 ps reserve is revision A's | scripts/reserve_slack.tcl with RESERVE_STAGE=final; the ECO's reserve report (make eco-engine-b at 03918c2); runs/2026-12-28-engine-signoff-revision-b.rst |
 | Dispatcher engine choice reserve | at least 150 ps | 283.4 ps | scripts/reserve_slack.tcl on the top placed at 005929b |
 | Header interval (workload) | at most 3.0 cycles in steady state | 2.69 over headers 3,000 to 5,800 of 6,000; revision B 2.71; four contexts 3.10 (revision B 3.07), which misses the goal | `signoff run signoff/ppe_cluster.toml --only design,bench` at 994d0e2; `make bench-b` at 994d0e2; runs/2026-12-23-sizing.rst |
@@ -83,11 +88,11 @@ unchanged by either; the top gains one register.
 | Channels between engines | at most 12 um | 10.368 um | cluster floorplan |
 | SLVT share | at most 25% a level | engine 1.0% routed (ac1d7d4), revision B 1.2%; top 4.4% at its global route on that engine | area reports of those builds |
 | Scan chains | at most 800 flops, 10 an engine | engine 10 of 694 or 695, top 8 of 782 or 783 and 1 of 153 | chain reports of the builds of ac1d7d4 (engine) and 0d3534e (top); scan shift simulation on the final engine of ac1d7d4 |
-| Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | CI at 6a0e735 and the engine's full sign-off run at aff978f |
-| Mutants | 26 of 30 and 14 of 20 | engine 29 and 19, top 29 and 20 | CI at 6a0e735 |
+| Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.6% | CI at d93f17a and the engine's full sign-off run at aff978f |
+| Mutants | 26 of 30 and 14 of 20 | engine 29 and 19, top 29 and 20 | CI at d93f17a |
 | Routing layers | engine M6, top M7 | engine routed on M2 to M6 with 0 router violations (ac1d7d4, and revision B on it); top routed on M2 to M7 with 0 router violations and 0 antenna violations, before its ECO | runs/2026-12-28-engine-signoff-revision-b.rst; runs/excerpts/ppe_cluster_route_engine_grid.txt |
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36% (ac1d7d4, revision B the same); top VDD 1.03%, VSS 1.15% on the measurement database of the rebuild routed at cb3c8e9 | full sign-off runs of the engine built at ac1d7d4; runs/excerpts/ppe_engine_signoff_pass.txt; runs/excerpts/ppe_cluster_meas_checks.txt |
-| Setup and hold, extracted, both modes | met at SS and FF | engine met (ac1d7d4): func setup +9.82 ps, shift setup +4.26 ns (on scan_en), hold +10.01 ps in both modes; revision B +9.56 ps and +10.01 ps; top: no final top; routed and extracted before its ECO, func setup -51.8 ps at SS and hold +0.2 ps at FF; last sign-off run (42d31ed) setup -1.5 ps at one output port, hold -16.4 ps at FF and -61.1 ps in shift at the ring crossing | full sign-off runs of the engine built at ac1d7d4 and of revision B; runs/2026-12-28-engine-signoff-revision-b.rst |
+| Setup and hold, extracted, both modes | met at SS and FF | engine met (ac1d7d4): func setup +9.82 ps, shift setup +4.26 ns (on scan_en), hold +10.01 ps in both modes; revision B +9.56 ps and +10.01 ps; top: no final top; sign-off's slack check on the routed top before its ECO, func setup -51.8 ps at SS, hold met in both modes and removal of pkt_rst_n -8.5 ps at FF in shift (repaired by the ECO of d93f17a before its route, +10.5 ps hold at FF with new nets unrouted); last full sign-off run (42d31ed) setup -1.5 ps at one output port, hold -16.4 ps at FF and -61.1 ps in shift at the ring crossing | full sign-off runs of the engine built at ac1d7d4 and of revision B; runs/2026-12-28-engine-signoff-revision-b.rst; runs/2026-12-28-cluster-eco-clock.rst |
 | Own checks | pass, and fail on a bad input | four-state reset simulation and scan shift of the placed engine pass, and each fails on its bad input (CI at ac1d7d4); scan shift passes on the final engine of ac1d7d4 and on the final top of 42d31ed; floorplan check passes on the engine placed at ac1d7d4; flat timing fails in all eight sessions on the measurement database of cb3c8e9, on that database's own misses, and no final top has been timed flat since | scripts/ and Makefile targets; doc/verification.rst; runs/2026-12-26-views-flat-timing.rst |
 | Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS, 28 checks (ac1d7d4, run at aff978f); revision B engine: SIGNOFF PASS, 29 checks (make eco-engine-b at 03918c2); top: no final database from make on the current engine; first full run (42d31ed) failed on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs | runs/2026-12-28-engine-signoff-revision-b.rst; signoff/pending |
 
