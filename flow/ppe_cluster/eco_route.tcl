@@ -26,26 +26,30 @@ if {$routed} {
   # recipe in eco_access_pins.txt: their nets lose their wires too and are routed again from their guides. On the
   # top of ac1d7d4 the route stopped so in its third pass on a table request register's scan input, beside the ECO's
   # new cells.
+  # The pins found so on this netlist are listed here as well, so that a new run of the stage routes their nets again
+  # from its first attempt: the route of d93f17a stopped on this one after 1 h 10 min.
+  set access_pins {{u_table_arb.g_request\[1\].key\[61\]$_SDFF_PN0_/SI}}
   set access_file $out/eco_access_pins.txt
   if {[file exists $access_file]} {
     set channel [open $access_file]
-    foreach pin [lsearch -all -inline -not -exact [split [read $channel] "\n"] {}] {
-      set slash [string last / $pin]
-      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$slash < 0 || $inst eq "NULL"} {
-        error "$access_file names $pin, whose cell is not in the database"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "$access_file names $pin, which is not a connected pin"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr access_nets
-      }
-    }
+    lappend access_pins {*}[lsearch -all -inline -not -exact [split [read $channel] "\n"] {}]
     close $channel
+  }
+  foreach pin [lsort -unique $access_pins] {
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+      error "the pins to route again name $pin, whose cell is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "the pins to route again name $pin, which is not a connected pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr access_nets
+    }
   }
   set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
   # The router visits every tile in its first passes even when most nets keep their wires, so the ECO's route costs
