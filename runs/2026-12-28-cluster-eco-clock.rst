@@ -84,5 +84,13 @@ reads eco_access_pins.txt and routes that pin's net again from its guides, and t
 most twice (a3fb966). The second attempt was started by hand as the recipe now runs it, after the stage's stamp was
 written for the changed route script: the saved database and its first session are those of the same scripts.
 
-Not run in this record: the ECO route to its end, the top's final database and stream, and every sign-off check on
+The second attempt (09:11 to 10:55) passed through 12,012, 2,490, 2,338, 38, 12, 13, 10 and 0 violations, filled the
+rows and saved build/ppe_cluster/eco.odb. Its report, on the route's old extraction with the 342 changed nets not
+annotated: setup -29.8 ps at SS on 2 endpoints, hold -3.8 ps at FF on 1, 54,678 cells, utilization 69.9%, SLVT 4.6%.
+The route script was edited (da3512f) while the session ran, and after saving its database the session stopped on a
+fragment of the edited file ("invalid command name violations]"). The database is therefore not taken as the stage's
+result: the stage's stamp no longer matches, and the next build runs the ECO stage again from the committed scripts,
+with the pin listed in the route script from the first attempt.
+
+Not run in this record: the top's final database and stream, and every sign-off check on
 them; revision B's top. CI on a clean clone at d93f17a passed (run beside the ECO route at nice 10, about 60 min).

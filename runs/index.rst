@@ -614,13 +614,13 @@ the stage reaches them.
      - 54,363 cells
    * - Top ECO stage with the clock tree swaps, at d93f17a (:doc:`2026-12-28-cluster-eco-clock`)
      - ppe_cluster
-     - ECO; first route attempt stopped on DRT-1231 in its third pass, second attempt in its route at landing
+     - ECO; first route attempt stopped on DRT-1231 in its third pass, second attempt routed, then stopped on its edited script after saving
      - -31.1 after the swaps; 0.0 after the repair, new nets unrouted
      - -65.8 after the swaps
      - +10.5 at FF before the route; port registers -48.0 to +47.0 of the mean after 33 tree swaps
      - 0
-     - 12,012 and 2,490 router violations after the first two passes
-     - 315 cells added
+     - 0 router violations after eight passes (12,012, 2,490, ... 10, 0)
+     - 315 cells added, 54,678 cells
 
 Sign-off runs of the function group: at both levels lock, design and bench pass (the workload run gives
 bench_header_interval_cycles 2.43). Mutants pass at both levels after the bench gained stray responses, ring messages

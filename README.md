@@ -35,9 +35,11 @@ TT against 60 ps on one ring clock leaf (runs/excerpts/ppe_cluster_route_clock_c
 threshold flavour of tree buffers and gates on the route's extraction, which put the port registers within -48.0 to
 +47.0 ps of the mean in 33 swaps, gives the slow leaves buffers of their own, and times the reset's removal as the
 shift mode does (d93f17a). With its repair it read setup 0.0 ps at SS and hold +10.5 ps at FF before its route. Its
-route's first attempt stopped in its third pass on a pin without an access point, and the second attempt, which
-routes that pin's net again (a3fb966), was running at landing, so there is no final top yet
-(runs/2026-12-28-cluster-eco-clock.rst). The earlier builds of the top and their sign-off runs are recorded
+route's first attempt stopped in its third pass on a pin without an access point. The second attempt, which routes
+that pin's net again (a3fb966), ended with 0 router violations after eight passes, and read setup -29.8 ps at SS and
+hold -3.8 ps at FF on the old extraction with its new nets unannotated. The route script was edited while that
+session ran and the session then failed on the edited file after saving its database, so its result stands as a
+figure only and the stage runs again; there is no final top yet (runs/2026-12-28-cluster-eco-clock.rst). The earlier builds of the top and their sign-off runs are recorded
 in runs/ (runs/index.rst). The first full sign-off run of the top, on the build of 42d31ed, failed on slack,
 electrical limits, clock slew and port skew, one unbounded crossing, VSS drop, routing rules, DRC and LVS; each class
 was traced to its cause and fixed in the flow (runs/2026-12-25-cluster-route-repair.rst,
