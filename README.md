@@ -96,7 +96,9 @@ unchanged by either; the top gains one register.
 | Static IR drop | 0.5% engine, 2.5% top | engine VDD 0.35%, VSS 0.36% (ac1d7d4, revision B the same); top VDD 1.03%, VSS 1.15% on the measurement database of the rebuild routed at cb3c8e9 | full sign-off runs of the engine built at ac1d7d4; runs/excerpts/ppe_engine_signoff_pass.txt; runs/excerpts/ppe_cluster_meas_checks.txt |
 | Setup and hold, extracted, both modes | met at SS and FF | engine met (ac1d7d4): func setup +9.82 ps, shift setup +4.26 ns (on scan_en), hold +10.01 ps in both modes; revision B +9.56 ps and +10.01 ps; top: no final top; sign-off's slack check on the routed top before its ECO, func setup -51.8 ps at SS, hold met in both modes and removal of pkt_rst_n -8.5 ps at FF in shift (repaired by the ECO of d93f17a before its route, +10.5 ps hold at FF with new nets unrouted); last full sign-off run (42d31ed) setup -1.5 ps at one output port, hold -16.4 ps at FF and -61.1 ps in shift at the ring crossing | full sign-off runs of the engine built at ac1d7d4 and of revision B; runs/2026-12-28-engine-signoff-revision-b.rst; runs/2026-12-28-cluster-eco-clock.rst |
 | Own checks | pass, and fail on a bad input | four-state reset simulation and scan shift of the placed engine pass, and each fails on its bad input (CI at ac1d7d4); scan shift passes on the final engine of ac1d7d4 and on the final top of 42d31ed; floorplan check passes on the engine placed at ac1d7d4; flat timing fails in all eight sessions on the measurement database of cb3c8e9, on that database's own misses, and no final top has been timed flat since | scripts/ and Makefile targets; doc/verification.rst; runs/2026-12-26-views-flat-timing.rst |
-| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS, 28 checks (ac1d7d4, run at aff978f); revision B engine: SIGNOFF PASS, 29 checks (make eco-engine-b at 03918c2); top: no final database from make on the current engine; first full run (42d31ed) failed on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs | runs/2026-12-28-engine-signoff-revision-b.rst; signoff/pending |
+| Clock tree, top | port registers within 5% of the period (56 ps) of the mean, clock-pin slew at most 60 ps at TT | open, no final top: on the routed top of ac1d7d4 before its ECO, port skew 68.6 ps at SS (170 of 2,353 port registers) and clock-pin slew 160.0 ps at TT (7 pins, one ring leaf); the ECO of d93f17a puts the port registers within -48.0 to +47.0 ps of the mean on the route's extraction (33 tree swaps) and gives the slow pins 3 leaf buffers, not yet measured on a final top | sign-off's clocks check on route.odb (runs/excerpts/ppe_cluster_route_clock_checks.txt); runs/2026-12-28-cluster-eco-clock.rst |
+| Electrical limits, top | Liberty's and the SDC's slew and capacitance | open, no final top: on the routed top of ac1d7d4 before its ECO, 87 pins over the 320 ps slew limit at SS and 22 over capacitance; the ECO of d93f17a adds 209 slew and capacitance buffers and 24 engine output buffers, not yet measured | same run; runs/2026-12-28-cluster-eco-clock.rst |
+| Sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF PASS, 28 checks (ac1d7d4, run at aff978f); revision B engine: SIGNOFF PASS, 29 checks (make eco-engine-b at 03918c2); top: open, no final database from make on the current engine, and its ECO stage runs again from the committed scripts of da3512f; first full run (42d31ed) failed on slack, electrical, clocks, constrained, crossings, routing, ir, drc and lvs; revision B's top not run | runs/2026-12-28-engine-signoff-revision-b.rst; runs/2026-12-28-cluster-eco-clock.rst; signoff/pending |
 
 The locked limits give the planned size as 52,000 cells for the engine and 36,000 for the top, twice the
 specification's estimates of 26,000 and 18,000. Sign-off allows 1.5 times that figure after synthesis, so its size
